@@ -1,0 +1,251 @@
+Bojnurd-SCE interface
+=====================
+
+Bojnurd-SCE takes one octree tile at a time from the scratchpad's load channel, runs
+one layer of submanifold 3x3x3 convolution over it with the layer's weights, max-pools
+each parent's children and returns the pooled results on the store channel. Software
+sees a small AXI4-Lite register file that enables the engine and reports status.
+Everything below is what is seen at the pins of ``sce_top``. The partitions' own
+ports are internal and are given in the plan.
+
+Ports
+-----
+
+Every port is a single wire or a packed vector. Inputs are sampled and outputs change
+on the rising edge of the clock named in the table.
+
+============================== ===== ======= ======== ==========================================
+Port                           Dir   Width   Clock    Function
+============================== ===== ======= ======== ==========================================
+``clk``                        in    1                core clock, 889 ps
+``rst_n``                      in    1       async    core reset, active low
+``axi_clk``                    in    1                control clock, 1,778 ps, rising edges aligned with ``clk``
+``axi_rst_n``                  in    1       async    control reset, active low
+``s_axi_awaddr``               in    8       axi_clk  write address (byte address)
+``s_axi_awvalid``              in    1       axi_clk
+``s_axi_awready``              out   1       axi_clk
+``s_axi_wdata``                in    32      axi_clk
+``s_axi_wstrb``                in    4       axi_clk
+``s_axi_wvalid``               in    1       axi_clk
+``s_axi_wready``               out   1       axi_clk
+``s_axi_bresp``                out   2       axi_clk  always OKAY (0)
+``s_axi_bvalid``               out   1       axi_clk
+``s_axi_bready``               in    1       axi_clk
+``s_axi_araddr``               in    8       axi_clk  read address (byte address)
+``s_axi_arvalid``              in    1       axi_clk
+``s_axi_arready``              out   1       axi_clk
+``s_axi_rdata``                out   32      axi_clk
+``s_axi_rresp``                out   2       axi_clk  always OKAY (0)
+``s_axi_rvalid``               out   1       axi_clk
+``s_axi_rready``               in    1       axi_clk
+``irq``                        out   1       axi_clk  level interrupt
+``ld_data``                    in    96      clk      load channel beat
+``ld_valid``                   in    1       clk
+``ld_ready``                   out   1       clk
+``st_data``                    out   96      clk      store channel beat
+``st_valid``                   out   1       clk
+``st_ready``                   in    1       clk
+``test_mode``                  in    1       static   0 in functional use
+``scan_en``                    in    1       static   0 in functional use
+``scan_in``                    in    12      clk      scan chain inputs, see below
+``scan_out``                   out   12      clk      scan chain outputs
+============================== ===== ======= ======== ==========================================
+
+The load and store channels follow the usual valid/ready rule: a beat moves on a rising
+``clk`` edge at which both valid and ready are high. A source holds valid and data
+until the beat moves. ``ld_ready`` and ``st_valid`` come straight from registers, so
+the scratchpad side may decide its next beat from them in the same cycle.
+
+Scan chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain belongs to one
+level and one clock:
+
+========= ====================== =========
+Chains    Level                  Clock
+========= ====================== =========
+0, 1      ``u_lane0``            clk
+2, 3      ``u_lane1``            clk
+4, 5      ``u_mac``              clk
+6, 7      ``u_lane2``            clk
+8, 9      ``u_lane3``            clk
+10        ``sce_top`` own logic  clk
+11        ``sce_top`` own logic  axi_clk
+========= ====================== =========
+
+Keys and coordinates
+--------------------
+
+A voxel has 10-bit coordinates x, y and z. Its 30-bit Morton key interleaves them with
+x lowest: key bit 3i is x bit i, bit 3i+1 is y bit i and bit 3i+2 is z bit i. The
+parent of a voxel is the 2x2x2 block that contains it. The parent key is key[29:3], and
+key[2:0] is the voxel's octant inside its parent.
+
+The 27 neighbor positions of a voxel are numbered as taps, with
+tap = 9(dz+1) + 3(dy+1) + (dx+1) for offsets dx, dy, dz in {-1, 0, 1}. Tap 13 is the
+voxel itself. A neighbor whose coordinate would leave the range 0 to 1023 does not
+exist.
+
+Load channel
+------------
+
+The load channel carries blocks. Each block starts with a header beat, whose bits
+[95:88] give its kind. The engine reads a header only while ``CTRL.ENABLE`` is set, and
+a block that has started is always read to its end.
+
+=========== ======== ====================================================================
+Kind        [95:88]  Other header fields
+=========== ======== ====================================================================
+tile        0x01     [10:0] voxel count N (0 to 2047), [16] weight bank used by the tile
+weights     0x02     [0] weight bank written
+=========== ======== ====================================================================
+
+A header of any other kind sets ``STATUS.HEADER`` and is dropped, and the next beat is
+read as a header. All other header bits are ignored.
+
+A tile block is followed by N voxel beats, in strictly increasing key order:
+
+========== =====================================================
+Bits       Field
+========== =====================================================
+[95]       halo: 1 for a halo voxel, which is read but gets no output
+[94]       spare, ignored
+[93:64]    key
+[63:0]     feature: channel c (0 to 7) is the signed INT8 in [8c+7:8c]
+========== =====================================================
+
+A weights block is followed by 224 beats, which fill the 56 rows of 256 bits of one
+bank. Beat j writes bits [64q+63:64q] of row r, with r = j/4 and q = j mod 4. Bits
+[95:64] of a weights beat are ignored.
+
+================ =====================================================================
+Row              Contents of quarter q, bits [64q+63:64q] of the row
+================ =====================================================================
+2t + h (t < 27)  weights of tap t for output channel o = 4h + q. Byte i, bits
+                 [64q+8i+7:64q+8i], is the signed INT8 weight W[t][o][i] of input
+                 channel i.
+54               bias of output channels 2q and 2q+1: signed 32-bit, channel 2q in
+                 [64q+31:64q]
+55               output channel 2q in [64q+31:64q] and 2q+1 in [64q+63:64q+32], each
+                 as a 32-bit field holding multiplier [15:0] (unsigned) and shift
+                 [21:16] (0 to 63); bits [31:22] are ignored
+================ =====================================================================
+
+Convolution
+-----------
+
+For every non-halo voxel v of a tile (a center) and every output channel o:
+
+- acc[o] is the sum, over the taps t whose neighbor n is a voxel of the tile (halo or
+  not), of W[t][o][i] times channel i of n's feature, over the eight input channels
+  i, in 32-bit two's complement arithmetic with wrap-around.
+- s = acc[o] + bias[o], again 32-bit with wrap-around.
+- p = s times multiplier[o], a signed 48-bit product.
+- r = (p + 2^(shift-1)) >> shift, an arithmetic shift; with shift 0, r = p.
+- y[o] is r clamped to -128 to 127, then set to 0 if negative (ReLU).
+
+For each parent with at least one non-halo child, the result is the maximum of y over
+its non-halo children, channel by channel.
+
+Store channel
+-------------
+
+For each accepted tile the engine sends one result beat for every parent that has a
+non-halo child, in increasing key order, then one end beat. A tile that is rejected
+sends only its end beat.
+
+========== ====================================================================
+Bits       Result beat
+========== ====================================================================
+[95:94]    01
+[93:64]    key of the parent's first octant (parent key followed by 000)
+[63:0]     pooled feature, channel c in [8c+7:8c]
+========== ====================================================================
+
+========== ====================================================================
+Bits       End beat
+========== ====================================================================
+[95:94]    10
+[93:48]    zero
+[47:32]    tile sequence number: 0 for the first tile after a core reset, then
+           one more for each tile block, wrapping at 65,535
+[31:18]    zero
+[17]       order: two voxel keys of the tile were not strictly increasing
+[16]       overflow: the tile was rejected
+[15:11]    zero
+[10:0]     number of result beats sent for the tile
+========== ====================================================================
+
+A tile is rejected when N is over 1,024 or when one search lane would need more than
+256 voxels (see the plan's loading rule). A rejected tile's voxel beats are all read and
+dropped. A tile of at most 992 voxels is never rejected. Keys that are not strictly
+increasing set the order flag, and the tile's results are then undefined.
+
+A weights block may be loaded into the bank that the running tile does not use while
+that tile computes. A weights block for the bank in use waits until the tile's end beat
+has been sent, so weights never change under a running tile. A tile header waits until
+the previous tile's end beat has been sent. The order of blocks on the load channel is
+the order in which they take effect.
+
+Registers
+---------
+
+All registers are 32 bits wide at byte addresses that are multiples of 4. Bits not
+listed read as 0 and ignore writes. An address not listed reads as 0 and ignores
+writes. Every access gets an OKAY response.
+
+========= ======== ====== ======== ===========================================================
+Address   Name     Bits   Access   Function
+========= ======== ====== ======== ===========================================================
+0x00      ID       31:0   RO       0x5CE0_0100
+0x04      CTRL     0      RW       ENABLE: the load channel reads new block headers
+\                  1      RW       IRQ_DONE: ``irq`` follows STATUS.DONE
+\                  2      RW       IRQ_ERROR: ``irq`` follows the four error bits
+0x08      STATUS   0      RO       BUSY: a block is being read, or a tile is being computed or sent
+\                  1      RO       CORE_RESET: the core is in reset
+\                  8      W1C      DONE: an end beat has been sent
+\                  9      W1C      OVERFLOW: a tile was rejected
+\                  10     W1C      ORDER: a tile had keys out of order
+\                  11     W1C      HEADER: a header of unknown kind was dropped
+\                  12     W1C      PARITY: a key-bank read failed its parity check
+0x0C      TILES    15:0   RO       tiles ended since the core reset
+========= ======== ====== ======== ===========================================================
+
+CTRL is written with byte lane 0 (``s_axi_wstrb[0]``), and STATUS bits 15:8 are
+cleared by writing 1 with byte lane 1. ``irq`` is high while (IRQ_DONE and DONE) or
+(IRQ_ERROR and any of OVERFLOW, ORDER, HEADER, PARITY) holds. An event and a clear of
+the same STATUS bit in one cycle leave the bit set. PARITY is never set in the frozen
+design; it is reserved for the key-bank parity check.
+
+The register file accepts one write and one read at a time. The write address and data
+may arrive in either order or together, and the write is accepted when both are present.
+A read and a write that are accepted in the same ``axi_clk`` cycle are ordered read
+first: the read returns the value from before the write.
+
+Resets
+------
+
+Each clock domain has its own reset. Both resets may be asserted at any time, for any
+number of cycles, and alone or together. Each is released through a synchronizer of two
+stages in its own domain, and its assertion passes through the same two stages, so a
+domain is in reset from the second rising edge of its clock after its reset pin falls
+until the second rising edge after the pin rises. All clocks must run during reset.
+
+While the core is in reset:
+
+- ``ld_ready`` and ``st_valid`` are low, and the core's state is cleared. A tile or
+  weights block in progress is abandoned, and the load channel expects a header after
+  the reset.
+- ``s_axi_awready`` and ``s_axi_wready`` are low, so no register write is accepted.
+  Reads are answered, and STATUS.CORE_RESET reads 1. A write accepted before the core
+  entered reset completes with OKAY.
+- STATUS bits 0 and 8 to 12 and TILES are cleared. CTRL keeps its value.
+
+While the control domain is in reset:
+
+- every AXI ready and valid output and ``irq`` is low.
+- CTRL is cleared, so ENABLE is 0. The core finishes the block in progress, a tile
+  with its results and end beat, and then reads no new header until ENABLE is set again.
+- STATUS bits and TILES, which live in the core domain, keep their values.
+
+Once a domain leaves reset, its ports accept a transfer in the first cycle that their
+ready is high, and the first access after a reset is served like any other.
+In test mode (``test_mode`` high) both resets reach the logic directly from their pins.

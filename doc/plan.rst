@@ -1,0 +1,318 @@
+Bojnurd-SCE plan
+================
+
+Bojnurd-SCE is the octree sparse-convolution engine of a lidar chip. It runs one layer
+of submanifold 3x3x3 convolution over one octree tile at a time, as the tiled filter of
+*Dataflow-based Design and Implementation of Image Processing Applications* (sections 3
+and 4) runs its actors: every unit is a valid/ready stage that fires only when its
+inputs are present and its outputs have room. The behaviour at the pins is given in
+*Bojnurd-SCE interface*. This document is the specification of
+how it is built: units, memories, partition ports, clocks, floorplan and budgets.
+
+The process is ASAP7. The slow corner is SS, 0.63 V, 100 C, and the core clock is
+889 ps (1.125 GHz).
+
+Levels
+------
+
+============== =========== ======== ============================================= =============================== ========
+Level          Module      Copies   Units                                         Macros                          Cells
+============== =========== ======== ============================================= =============================== ========
+top            sce_top     1        sce_csr, sce_loader, sce_xbar, sce_mac_arb,   none                            11,000
+                                    sce_pool, sce_drain, sce_reset_sync
+search lane    sce_lane    4        lane_writer, lane_sequencer, lane_probe,      4 x fakeram_256x64              18,000
+                                    lane_gather, lane_result
+multiply array sce_mac     1        mac_weights, mac_array, mac_requant           2 x fakeram7_64x256             24,000
+============== =========== ======== ============================================= =============================== ========
+
+The cell counts are the planned sizes. Every macro sits behind a wrapper
+(``sce_sram_256x64``, ``sce_sram_64x256``), as do clock gates (``sce_clock_gate`` on
+``ICGx1_ASAP7_75t_R``) and synchronizers (``sce_sync``, ``sce_reset_sync``). The lane
+parameter ``SEARCH_CONTEXTS`` is 16 and is set between 8 and 24 at trial synthesis.
+
+Tile flow
+---------
+
+A tile goes through three phases, one after the other:
+
+1. Load. The loader splits the tile by key range across the four lanes and writes
+   each voxel into its lane. The lanes build their parent entries as the voxels arrive.
+2. Compute. Each lane walks its centers (non-halo voxels) in key order, forms the 27
+   neighbor keys of each and sends every key, as a request, to the lane that owns it.
+   Hits go to the multiply array, which accumulates, requantizes and applies ReLU. The
+   pool keeps a running maximum per lane and writes each parent's result back into the
+   lane that owns the parent.
+3. Drain. The drain reads the pooled results out of lanes 0 to 3 in turn, which is key
+   order, and sends them, then the tile's end beat.
+
+A weights block for the bank that the running tile does not use is loaded during the
+compute and drain phases. Load and drain together take about 1.4 cycles per voxel,
+against 18 for the multiply array, so overlapping them with compute is not needed to
+reach 24 cycles per voxel.
+
+Loading rule
+^^^^^^^^^^^^
+
+With N voxels in the tile, the quota is ceil(N/4). Voxels go to lane 0 first. Once a
+lane holds at least the quota, the loader moves to the next lane at the first voxel
+whose parent key differs from the previous voxel's, so a parent never spans two lanes.
+Lane 3 takes the rest. Because the move to the next lane is seen only at the next
+voxel, the loader holds one voxel back and marks the last voxel of each lane's share.
+A lane that would receive a 257th voxel, or N over 1,024, rejects the tile.
+
+The first parent key of lanes 1, 2 and 3 are the split keys. A lane that receives no
+voxel has the split key ABOVE, which compares greater than every parent key, so no
+request is ever sent to it.
+
+Lane memories
+^^^^^^^^^^^^^
+
+=========== ==================================================================== ========
+Memory      Contents                                                             Entries
+=========== ==================================================================== ========
+K0, K1      parent entries in key order, the same in both                        256
+F0          voxel features in key order (the lane's voxel index is the address)  256
+F1          pooled results, one row per parent entry                             256
+fences      parent key of entries 0, 8, 16 and so on, with a valid bit (flops)   32
+=========== ==================================================================== ========
+
+A parent entry is 64 bits:
+
+========= =====================================================
+Bits      Field
+========= =====================================================
+[26:0]    parent key
+[34:27]   first-child index: F0 address of the parent's first voxel
+[42:35]   child mask: bit o is set when octant o is occupied
+[50:43]   halo mask: bit o is set when octant o holds a halo voxel
+[62:51]   zero
+[63]      spare, written 0 (reserved for the key-bank parity of the late change)
+========= =====================================================
+
+Two copies let two probes be served in one cycle without bank conflicts. The fences
+above the lane's last entry read as ABOVE, so stale contents of an earlier tile are
+never searched.
+
+Search
+^^^^^^
+
+For each center in key order the sequencer forms the 27 neighbor keys by dilated
+(Morton) addition. A neighbor outside the 10-bit coordinate range is answered at once
+by the sequencer as a miss. Every other neighbor key is sent as a request to its owner
+lane, which is the number of split keys that are at most its parent key (its own lane
+included: local requests go through the crossbar like remote ones). In the owner:
+
+1. The neighbor key is split into parent key p and octant o.
+2. Between the lane's ``req_in_*`` pins and its request register, the 32 fences are
+   compared with p in parallel. The last fence j at or below p bounds the parent to
+   entries 8j to 8j+7. If p equals fence j, the window is entry 8j alone; otherwise
+   it is entries 8j+1 to 8j+7, and also limited to the entries the lane holds. If p
+   is below fence 0, the answer is a miss without a probe.
+3. A binary search over the window takes at most three probes. Each probe is a
+   registered key-bank read, then the 27-bit compare, next-probe select and bank grant,
+   so one search context probes once every two cycles.
+4. A found parent with child-mask bit o set is a hit. Its F0 address is the
+   first-child index plus the number of set child-mask bits below o. F0's output is
+   captured directly in the response port register.
+
+The probe engine holds ``SEARCH_CONTEXTS`` searches, local and remote alike. Each cycle
+it can grant one probe to K0 and one to K1. Requests and responses travel on separate
+networks. A lane issues a request only when its gather has room for the response, so
+responses always drain and the response inputs have no ready.
+
+Centers and end markers
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane has at most two centers in flight, told apart by a one-bit center tag that
+travels with every request, response and ``tap_*`` beat. A third center waits until
+the oldest has ended. The gather forwards every hit to the multiply array as a
+(tag, tap, feature) pair and counts the responses of each tag. When a center has all 27
+it queues an end marker with the center's parent entry index and a flag on the lane's
+last center of the tile. End markers leave in center order, after all of their
+center's pairs, whatever order the responses came in.
+
+Multiply array
+^^^^^^^^^^^^^^
+
+The array takes one pair every two cycles. Rows 2t and 2t+1 of the active weight bank
+hold tap t for output channels 0 to 3 and 4 to 7, so each cycle 32 INT8 products
+(4 output x 8 input channels) go through four 8-input adder trees into INT32
+accumulators. There are two accumulator sets for each lane, selected by lane and
+center tag, so pairs of different centers can interleave. An end marker copies its set
+into the requantizer and clears it in the same cycle, so the set is free for the
+lane's next center; the requantizer handles one channel a cycle (eight cycles a center).
+At the start of each compute phase the array reads rows 54 and 55 of the active bank
+into its bias, multiplier and shift registers before it takes a pair.
+
+Pool and drain
+^^^^^^^^^^^^^^
+
+The pool keeps one running maximum per lane, with the entry index it belongs to. A
+result for a different entry, or a result with the last flag, writes the maximum so
+far into F1 of that lane at its entry index. The compute phase ends when every lane
+has reported that it sent its last end marker and every end marker that entered the
+array has come back out and been written. The drain then asks each lane in turn for
+its results: the lane walks its entries and returns the key and F1 row of each parent
+with at least one non-halo child.
+
+Throughput
+^^^^^^^^^^
+
+============================= ===================== ============= ============
+Resource                      Work a center (9 hit) Capacity      Cycles
+============================= ===================== ============= ============
+multiply array                9 pairs               1 per 2       18
+key-bank probes               at most 27 x 3        8 banks       10.1
+request issue                 27                    4 lanes       6.8
+requantization                8 channels            1 per cycle   8, overlapped
+load and drain, per center    about 1.4 beats       1 per cycle   1.4
+============================= ===================== ============= ============
+
+The array bounds the rate at about 19.4 cycles per center, load and drain included.
+The figure ``cycles_per_voxel`` is measured by the testbench over back-to-back tiles
+and must be at most 24.
+
+Partition ports
+---------------
+
+All partition ports sit on the partition's south edge. Every output comes from a
+register, and every input goes to a register through at most the logic named in the
+budgets below. Each port below has a valid/ready handshake unless it is marked
+otherwise; ready comes from a register in the receiving partition, so a receiver
+keeps room for one more beat than its ready promises.
+
+``sce_lane``
+^^^^^^^^^^^^
+
+==================== ===== ====== ===================================================================
+Port                 Dir   Width  Contents
+==================== ===== ====== ===================================================================
+clk, rst_n           in    1      core clock, synchronized core reset (synchronous, active low)
+test_mode, scan_en   in    1
+scan_in, scan_out    in/out 2     two scan chains
+cfg_lane_id          in    2      lane number, tied in the top
+cfg_split_keys       in    84     {split3, split2, split1}, each {ABOVE, parent key[26:0]}; steady from
+                                  the load pulse's end of load to the end of the tile
+cfg_load             in    1      pulse: a tile's load begins (counts and fences cleared)
+cfg_run              in    1      pulse: compute begins
+cfg_drain            in    1      pulse: drain begins
+wr_valid, wr_ready   in/out 1
+wr_pool              in    1      0: voxel beat, 1: pooled-result write
+wr_last              in    1      voxel beat: last voxel of this lane's share
+wr_data              in    95     voxel: {halo, key[29:0], feature[63:0]};
+                                  pooled: [71:64] entry index, [63:0] feature
+req_out_valid/ready  out/in 1
+req_out_dest         out   2      owner lane
+req_out_data         out   36     {tag, tap[4:0], key[29:0]}
+req_in_valid/ready   in/out 1
+req_in_data          in    38     {requester lane[1:0], tag, tap[4:0], key[29:0]}
+rsp_out_valid/ready  out/in 1
+rsp_out_dest         out   2      requester lane
+rsp_out_data         out   71     {tag, tap[4:0], hit, feature[63:0]}
+rsp_in_valid         in    1      no ready: the lane always takes a response
+rsp_in_data          in    71     as rsp_out_data
+tap_valid/ready      out/in 1
+tap_data             out   71     pair: {0, tag, tap[4:0], feature[63:0]};
+                                  end marker: {1, tag, 60'b0, last, entry index[7:0]}
+drain_valid/ready    out/in 1
+drain_data           out   91     {parent key[26:0], pooled feature[63:0]}
+stat_done            out   1      pulse: the lane's last end marker has moved (or it had no center)
+stat_drained         out   1      pulse: the lane's last drain beat has moved (or it had none)
+stat_spare           out   1      from a register whose input is 0; reserved for the parity change
+==================== ===== ====== ===================================================================
+
+``sce_mac``
+^^^^^^^^^^^
+
+==================== ===== ====== ===================================================================
+Port                 Dir   Width  Contents
+==================== ===== ====== ===================================================================
+clk, rst_n           in    1
+test_mode, scan_en   in    1
+scan_in, scan_out    in/out 2
+cfg_bank             in    1      weight bank of the running tile; steady through the compute phase
+cfg_run              in    1      pulse: compute begins (read rows 54 and 55 of cfg_bank)
+wr_valid/ready       in/out 1
+wr_data              in    73     {bank, beat index[7:0] (0 to 223), data[63:0]}
+tap_valid/ready      in/out 1
+tap_data             in    73     {lane[1:0], a lane's tap_data}
+out_valid/ready      out/in 1
+out_data             out   75     {lane[1:0], last, entry index[7:0], feature[63:0]} (after ReLU)
+==================== ===== ====== ===================================================================
+
+Top units
+---------
+
+- ``sce_reset_sync``: two flops per reset, with the reset pin as their data input, so
+  that both assertion and release are clocked. Its output drives the synchronous
+  resets and gates every handshake output of its domain, with no timing exception. In
+  test mode its output is the reset pin.
+- ``sce_csr``: the AXI4-Lite register file in the ``axi_clk`` domain. Status bits are
+  kept in the core domain. The two clocks have rising edges in phase, so signals
+  between them are timed as ordinary synchronous paths.
+- ``sce_loader``: reads headers and blocks, applies the loading rule, drives the lanes'
+  ``wr_*`` and ``cfg_*`` ports and the array's ``wr_*`` port, and sequences the three
+  phases of a tile.
+- ``sce_xbar``: the request and response crossbars. Each has one register stage per
+  direction at the top, a skid buffer with bypass for each source and a round-robin
+  arbiter for each destination.
+- ``sce_mac_arb``: round-robin over the four lanes' ``tap_*`` into the array.
+- ``sce_pool``: running maxima and pooled writes into the lanes' ``wr_*``.
+- ``sce_drain``: result and end beats onto the store channel.
+
+Remote request latency
+----------------------
+
+A request that meets no contention and ends after one probe returns within 9 cycles,
+counting the registers that it passes:
+
+==== ==================================================================
+Edge Register
+==== ==================================================================
+1    requester's request port register
+2    crossbar register (top)
+3    owner's request register, after the fence compare
+4    key-bank address (context granted to K0 or K1)
+5    key entry in the read register
+6    F0 address (compare, child check and F0 grant)
+7    response port register (F0 output)
+8    crossbar register (top)
+9    requester's response port register
+==== ==================================================================
+
+A miss skips the F0 read and takes 8. Each further probe adds 2.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ========== ==========================================================
+Clock    Period   Levels     Notes
+======== ======== ========== ==========================================================
+clk      889 ps   all        core
+axi_clk  1,778 ps top        synchronous half rate, rising edges in phase with clk
+======== ======== ========== ==========================================================
+
+======= ============= ========= ======================================
+Mode    ``test_mode`` ``scan_en`` Clocks
+======= ============= ========= ======================================
+func    0             0         as above
+shift   1             1         both at 10 ns from the tester
+======= ============= ========= ======================================
+
+Full scan uses mux-D flops. ASAP7's scan flops have no asynchronous reset, so every
+reset in the RTL is synchronous. Chains hold one clock domain each, and each
+partition's chains go straight to top ports.
+
+Late change, provided at freeze
+-------------------------------
+
+- Bit 63 of every key entry is written 0, and all 64 bits are kept in both key read
+  registers.
+- ``stat_spare`` is driven from a kept register on the clock tree and a scan chain,
+  and the top ORs the four into the sticky STATUS.PARITY bit.
+- Spare cells near the probe engine and the writer: enough for a 63-input parity
+  generator and two 64-input check trees (about 190 XOR2) and a few flops.
+- A parity failure will be latched in the search's context and turn its response into
+  a miss, so the check never steers the next probe. Parity is ignored for a probe
+  whose entry index is at or above the lane's entry count, since such an entry may
+  never have been written.

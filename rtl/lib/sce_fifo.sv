@@ -1,0 +1,67 @@
+// Synchronous FIFO with registered full and empty flags.
+module sce_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int PTR = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0] store [DEPTH];
+  logic [PTR-1:0]   write_ptr;
+  logic [PTR-1:0]   read_ptr;
+  logic [PTR:0]     count;
+  logic             full;
+  logic             empty;
+  logic             push;
+  logic             pop;
+  logic [PTR:0]     count_next;
+
+  assign push = in_valid && !full;
+  assign pop = out_ready && !empty;
+  assign in_ready = !full;
+  assign out_valid = !empty;
+  assign out_data = store[read_ptr];
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop)
+      count_next = count + 1'b1;
+    else if (pop && !push)
+      count_next = count - 1'b1;
+  end
+
+  // FLAGS AND POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      full <= 1'b0;
+      empty <= 1'b1;
+    end else begin
+      count <= count_next;
+      full <= (count_next == (PTR+1)'(DEPTH));
+      empty <= (count_next == '0);
+      if (push)
+        write_ptr <= (write_ptr == PTR'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= (read_ptr == PTR'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push)
+      store[write_ptr] <= in_data;
+  end
+
+endmodule
