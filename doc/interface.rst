@@ -234,9 +234,14 @@ While the core is in reset:
 - ``ld_ready`` and ``st_valid`` are low, and the core's state is cleared. A tile or
   weights block in progress is abandoned, and the load channel expects a header after
   the reset.
-- ``s_axi_awready`` and ``s_axi_wready`` are low, so no register write is accepted.
-  Reads are answered, and STATUS.CORE_RESET reads 1. A write accepted before the core
-  entered reset completes with OKAY.
+- ``s_axi_awready`` and ``s_axi_wready`` are low from the first rising ``axi_clk``
+  edge after the core enters reset until the first one after it leaves, so no register
+  write is accepted in between. The core's reset state reaches them through a register
+  in the ``axi_clk`` domain, so a write can still be accepted at the first ``axi_clk``
+  edge after the core enters reset. Such a write, like any write accepted earlier,
+  completes with OKAY: a CTRL write takes effect, and a STATUS clear changes nothing,
+  since the core's status is being cleared. Reads are answered, and STATUS.CORE_RESET
+  reads 1.
 - STATUS bits 0 and 8 to 12 and TILES are cleared. CTRL keeps its value.
 
 While the control domain is in reset:

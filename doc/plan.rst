@@ -47,7 +47,7 @@ A tile goes through three phases, one after the other:
 
 A weights block for the bank that the running tile does not use is loaded during the
 compute and drain phases. Load and drain together take about 1.4 cycles per voxel,
-against 18 for the multiply array, so overlapping them with compute is not needed to
+against 19 for the multiply array, so overlapping them with compute is not needed to
 reach 24 cycles per voxel.
 
 Loading rule
@@ -161,14 +161,14 @@ Throughput
 ============================= ===================== ============= ============
 Resource                      Work a center (9 hit) Capacity      Cycles
 ============================= ===================== ============= ============
-multiply array                9 pairs               1 per 2       18
+multiply array                9 pairs, 1 end marker 1 per 2, 1    19
 key-bank probes               at most 27 x 3        8 banks       10.1
 request issue                 27                    4 lanes       6.8
 requantization                8 channels            1 per cycle   8, overlapped
 load and drain, per center    about 1.4 beats       1 per cycle   1.4
 ============================= ===================== ============= ============
 
-The array bounds the rate at about 19.4 cycles per center, load and drain included.
+The array bounds the rate at about 20.4 cycles per center, load and drain included.
 The figure ``cycles_per_voxel`` is measured by the testbench over back-to-back tiles
 and must be at most 24.
 
@@ -192,7 +192,7 @@ test_mode, scan_en   in    1
 scan_in, scan_out    in/out 2     two scan chains
 cfg_lane_id          in    2      lane number, tied in the top
 cfg_split_keys       in    84     {split3, split2, split1}, each {ABOVE, parent key[26:0]}; steady from
-                                  the load pulse's end of load to the end of the tile
+                                  the end of the load phase to the end of the tile
 cfg_load             in    1      pulse: a tile's load begins (counts and fences cleared)
 cfg_run              in    1      pulse: compute begins
 cfg_drain            in    1      pulse: drain begins
@@ -302,6 +302,85 @@ shift   1             1         both at 10 ns from the tester
 Full scan uses mux-D flops. ASAP7's scan flops have no asynchronous reset, so every
 reset in the RTL is synchronous. Chains hold one clock domain each, and each
 partition's chains go straight to top ports.
+
+Unit details
+------------
+
+These are the choices below the level of the partition ports, as built.
+
+Lane
+^^^^
+
+- Fence stage: besides the window, the compare flags whether group j is the lane's
+  last group, so the window ends at the last entry. An empty window is a miss without
+  a probe, like a key below fence 0; such a miss reaches the response port two edges
+  after the request register.
+- Binary search: the first probe is offset 4 of the window, the next goes left when
+  the key is smaller, and both possible next probes are prepared a cycle early. A
+  search keeps its bank for all its probes.
+- Bank priority, highest first: load write, continuing probe, waiting context, new
+  request from the request register, entry reads of the sequencer and the drain. K0
+  takes the lowest-numbered waiting context and K1 the highest.
+- Every request takes the lowest free context. ``req_in_ready`` is registered and
+  counts only contexts that are already free.
+- Response port: a port register and two skid entries. Waiting contexts go first,
+  then searches ending on K0, then on K1. A miss carries a zero feature.
+- Gather: 16 response credits and a 16-entry hit buffer behind the ``rsp_in``
+  register. A request holds its credit until its miss arrives or its hit's pair
+  leaves. A complete center's end marker waits until its last flag is known.
+- Sequencer: one center issues its 27 taps in tap order, one a cycle. Out-of-range
+  taps take a cycle but no credit. The next parent entry is read while taps issue.
+  Neighbor keys are formed by adding on the de-interleaved coordinates, which gives
+  the same key as dilated addition.
+- Writer: ``wr_ready`` drops for one cycle after the last voxel, and loading ends
+  three cycles after the last voxel moves. The sequencer waits for it.
+- The drain reads the key entry and the F1 row in the same cycle, one entry a cycle.
+- ``stat_done`` pulses one cycle after the last end marker moves; a lane with no
+  center pulses once its entry walk has ended. ``stat_drained`` pulses one cycle
+  after the last drain beat moves. The ``cfg_*`` pulses are registered at the pins.
+
+Multiply array
+^^^^^^^^^^^^^^
+
+- ``wr_*`` and ``tap_*`` go into a plain port register, then a three-entry queue,
+  whose count gives the registered ready.
+- One 256-bit assembly register serves both banks; a row is written in the cycle after
+  its fourth beat.
+- ``cfg_bank`` is taken at ``cfg_run``. The rows 54 and 55 are read once no weight
+  beat for that bank is queued, and no tap beat is taken before they are in, about
+  five cycles after ``cfg_run``.
+- An end marker takes one issue cycle of its own, so a center of nine pairs costs 19
+  array cycles, not 18. A marker issues only when the requantizer can take its set.
+- Each accumulator set is two clock-gated halves of 4 x 32 bits.
+- Requantizer stages: bias add; four 32 x 4 partial products; 49-bit sum with the
+  rounding bit; shift, clamp and ReLU. A shift of 48 or more gives 0. Bit 7 of every
+  output channel is always 0 after ReLU and is tied low.
+
+Top
+^^^
+
+- Core-reset status reaches the AXI write readies through a register in ``axi_clk``
+  (``u_csr.core_running``), because a direct gate left no time against the 50% output
+  delay.
+- ``ld_ready`` comes from the free-entry count of a four-entry FIFO. ``st_ready``
+  drives the load enables of the store output register, which is the last logic
+  level ahead of it.
+- Register file: all eight address bits are decoded; write address and data are each
+  held until the other arrives; the readies stay low while a write response is
+  pending.
+- DONE, OVERFLOW, ORDER and TILES change one cycle after the end beat has moved. A
+  tile of N = 0 runs all three phases and ends with a count of 0. A rejected tile gets
+  no ``cfg_run``.
+- A weights header waits while a tile's voxels are loading, until its ``cfg_run``, so
+  the array's write port is empty at ``cfg_run``. ``cfg_run`` is sent once the lanes'
+  and the array's write ports are empty.
+- Split keys are set to ABOVE at each tile header. One register drives the write port
+  of all four lanes, with a separate ``wr_valid`` for each.
+- The compute phase ends when all four ``stat_done`` pulses have been seen and the
+  8-bit count of end markers in flight is zero. The pool compares unsigned and is
+  cleared at ``cfg_run``.
+- The four reset-synchronizer flops (``u_core_reset.u_sync.*``,
+  ``u_control_reset.u_sync.*``) stay off the scan chains.
 
 Late change, provided at freeze
 -------------------------------

@@ -1,0 +1,131 @@
+// Multiply array partition: weight banks, multiply-accumulate and requantization.
+module sce_mac (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [1:0]  scan_in,
+  output logic [1:0]  scan_out,
+  input  logic        cfg_bank,
+  input  logic        cfg_run,
+  input  logic        wr_valid,
+  output logic        wr_ready,
+  input  logic [72:0] wr_data,
+  input  logic        tap_valid,
+  output logic        tap_ready,
+  input  logic [72:0] tap_data,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [74:0] out_data
+);
+
+  logic         active_bank;
+  logic         read_valid;
+  logic [5:0]   read_row;
+  logic [1:0]   write_pending;
+  logic [255:0] read_data;
+
+  logic        fetch_pair;
+  logic        fetch_marker;
+  logic        fetch_bias;
+  logic        fetch_scale;
+  logic [1:0]  fetch_lane;
+  logic        fetch_tag;
+  logic        fetch_half;
+  logic [63:0] fetch_payload;
+
+  logic marker_busy;
+  logic marker_room;
+
+  logic         load_valid;
+  logic [255:0] load_value;
+  logic [1:0]   load_lane;
+  logic         load_last;
+  logic [7:0]   load_index;
+
+  logic unused;
+
+  // SCAN
+  // The chains are stitched in layout. Test mode needs no logic here.
+  assign scan_out = 2'b00;
+  assign unused = ^{test_mode, scan_in};
+
+  // WEIGHT BANKS
+  mac_weights u_weights (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_data       (wr_data),
+    .active_bank   (active_bank),
+    .read_valid    (read_valid),
+    .read_row      (read_row),
+    .write_pending (write_pending),
+    .read_data     (read_data)
+  );
+
+  // ISSUE
+  mac_issue u_issue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_bank      (cfg_bank),
+    .cfg_run       (cfg_run),
+    .tap_valid     (tap_valid),
+    .tap_ready     (tap_ready),
+    .tap_data      (tap_data),
+    .write_pending (write_pending),
+    .marker_busy   (marker_busy),
+    .marker_room   (marker_room),
+    .active_bank   (active_bank),
+    .read_valid    (read_valid),
+    .read_row      (read_row),
+    .fetch_pair        (fetch_pair),
+    .fetch_marker      (fetch_marker),
+    .fetch_bias        (fetch_bias),
+    .fetch_scale       (fetch_scale),
+    .fetch_lane        (fetch_lane),
+    .fetch_tag         (fetch_tag),
+    .fetch_half        (fetch_half),
+    .fetch_payload     (fetch_payload)
+  );
+
+  // MULTIPLY AND ACCUMULATE
+  mac_array u_array (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .read_data   (read_data),
+    .fetch_pair      (fetch_pair),
+    .fetch_marker    (fetch_marker),
+    .fetch_lane      (fetch_lane),
+    .fetch_tag       (fetch_tag),
+    .fetch_half      (fetch_half),
+    .fetch_payload   (fetch_payload),
+    .marker_busy (marker_busy),
+    .load_valid  (load_valid),
+    .load_value  (load_value),
+    .load_lane   (load_lane),
+    .load_last   (load_last),
+    .load_index  (load_index)
+  );
+
+  // REQUANTIZATION
+  mac_requant u_requant (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .read_data   (read_data),
+    .fetch_bias      (fetch_bias),
+    .fetch_scale     (fetch_scale),
+    .load_valid  (load_valid),
+    .load_value  (load_value),
+    .load_lane   (load_lane),
+    .load_last   (load_last),
+    .load_index  (load_index),
+    .marker_room (marker_room),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data)
+  );
+
+endmodule
