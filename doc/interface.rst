@@ -88,8 +88,11 @@ Load channel
 ------------
 
 The load channel carries blocks. Each block starts with a header beat, whose bits
-[95:88] give its kind. The engine reads a header only while ``CTRL.ENABLE`` is set, and
-a block that has started is always read to its end.
+[95:88] give its kind. The engine takes a header only while ``CTRL.ENABLE`` is set and
+after every data beat of the previous block has been taken. It then takes the block's
+data beats once ENABLE is set and the block may start (see below), and reads the block
+to its end. No beat moves while the engine waits, so the scratchpad sees ``ld_ready``
+low between a header and its data until then.
 
 =========== ======== ====================================================================
 Kind        [95:88]  Other header fields
@@ -174,16 +177,20 @@ Bits       End beat
 [10:0]     number of result beats sent for the tile
 ========== ====================================================================
 
-A tile is rejected when N is over 1,024 or when one search lane would need more than
+A tile whose keys are out of order still ends with its end beat, whose count equals the
+result beats sent. A tile is rejected when N is over 1,024 or when one search lane would need more than
 256 voxels (see the plan's loading rule). A rejected tile's voxel beats are all read and
 dropped. A tile of at most 992 voxels is never rejected. Keys that are not strictly
 increasing set the order flag, and the tile's results are then undefined.
 
 A weights block may be loaded into the bank that the running tile does not use while
-that tile computes. A weights block for the bank in use waits until the tile's end beat
-has been sent, so weights never change under a running tile. A tile header waits until
-the previous tile's end beat has been sent. The order of blocks on the load channel is
-the order in which they take effect.
+that tile computes. The data of a weights block for the bank in use waits until the
+tile's end beat has been sent, so weights never change under a running tile. The data
+of a tile waits until the previous tile's end beat has been sent, and the data of any
+block waits while a tile's voxels are still being taken. Only the header may move
+earlier. The order of blocks on the load channel is the order in which they take
+effect. The contents of the weight banks after a core reset are undefined, so weights
+are loaded again before the next tile.
 
 Registers
 ---------

@@ -171,10 +171,10 @@ module lane_gather #(
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) response_hit |-> hit_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) response_hit |-> hit_ready);
 
-  assert property (@(posedge clk) disable iff (!rst_n) center_count[0] <= 5'd27 && center_count[1] <= 5'd27);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) center_count[0] <= 5'd27 && center_count[1] <= 5'd27);
 
-  assert property (@(posedge clk) disable iff (!rst_n) center_start |-> !center_active[center_tag]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) center_start |-> !center_active[center_tag]);
 
 endmodule

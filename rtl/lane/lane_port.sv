@@ -54,6 +54,6 @@ module lane_port #(
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> in_ready);
 
 endmodule

@@ -629,25 +629,25 @@ module lane_probe #(
     assign bypass_hit[b] = compare_valid[b] && compare_bypass[b] && finish[b] && bank_hit[b] && uncontended[b];
     assign bypass_miss[b] = compare_valid[b] && compare_bypass[b] && finish[b] && !bank_hit[b] && uncontended[b];
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(request_valid && take_new[b], 2) |-> compare_valid[b] && compare_bypass[b]);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(bypass_hit[b], 2) |-> rsp_out_valid && rsp_out_data[64]
         && rsp_out_data[70:65] == $past({compare_search[b].tag, compare_search[b].tap}, 2));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(bypass_miss[b], 1) |-> rsp_out_valid && !rsp_out_data[64]
         && rsp_out_data[70:65] == $past({compare_search[b].tag, compare_search[b].tap}, 1));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((wait_probe | wait_response) & ~busy) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     port_push |-> port_ready);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     key_write |-> busy == '0);
 
 endmodule

@@ -115,8 +115,8 @@ module lane_result (
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> port_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> port_ready);
 
-  assert property (@(posedge clk) disable iff (!rst_n) pool_write |-> !aux_grant);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pool_write |-> !aux_grant);
 
 endmodule

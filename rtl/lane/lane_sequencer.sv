@@ -274,10 +274,10 @@ module lane_sequencer #(
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) in_flight != 2'd3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_flight != 2'd3);
 
-  assert property (@(posedge clk) disable iff (!rst_n) center_ended |-> in_flight != 2'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) center_ended |-> in_flight != 2'd0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_BITS'(CREDITS));
 
 endmodule

@@ -367,8 +367,8 @@ module sce_lane #(
   assign owner_low = !split_low[27] && split_low[26:0] <= req_in_data[29:3];
   assign owner_high = split_high[27] || req_in_data[29:3] < split_high[26:0];
 
-  assert property (@(posedge clk) disable iff (!rst_n) req_in_valid && req_in_ready |-> owner_low && owner_high);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_in_valid && req_in_ready |-> owner_low && owner_high);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(sequencer_request && result_request));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sequencer_request && result_request));
 
 endmodule

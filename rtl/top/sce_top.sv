@@ -184,6 +184,7 @@ module sce_top (
   sce_load_port u_load_port (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .enable     (ctrl_enable),
     .ld_data    (ld_data),
     .ld_valid   (ld_valid),
     .ready_reg  (load_ready_reg),
