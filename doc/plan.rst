@@ -138,9 +138,11 @@ The array takes one pair every two cycles. Rows 2t and 2t+1 of the active weight
 hold tap t for output channels 0 to 3 and 4 to 7, so each cycle 32 INT8 products
 (4 output x 8 input channels) go through four 8-input adder trees into INT32
 accumulators. There are two accumulator sets for each lane, selected by lane and
-center tag, so pairs of different centers can interleave. An end marker copies its set
-into the requantizer and clears it in the same cycle, so the set is free for the
-lane's next center; the requantizer handles one channel a cycle (eight cycles a center).
+center tag, so pairs of different centers can interleave. An end marker leaves its set
+in place and queues the set's number for the requantizer, which reads the set one
+channel a cycle (eight cycles a center). Pairs and markers of that set wait at issue
+until its channel 0 has been read, and the next center's first pair overwrites each
+half of the set instead of adding to it.
 At the start of each compute phase the array reads rows 54 and 55 of the active bank
 into its bias, multiplier and shift registers before it takes a pair.
 
@@ -350,9 +352,14 @@ Multiply array
   beat for that bank is queued, and no tap beat is taken before they are in, about
   five cycles after ``cfg_run``.
 - An end marker takes one issue cycle of its own, so a center of nine pairs costs 19
-  array cycles, not 18. A marker issues only when the requantizer can take its set.
+  array cycles, not 18. A pair or marker of a set issues only after the requantizer has
+  read channel 0 of that set's previous center. The requantizer keeps an eight-entry
+  queue of (set, last flag, entry index).
+- Every center sends at least one pair, since tap 13 (the center itself) is always a
+  hit, and the first pair of a center overwrites the set. A center without any pair
+  would report the set's previous sums.
 - Each accumulator set is two clock-gated halves of 4 x 32 bits.
-- Requantizer stages: bias add; four 32 x 4 partial products; 49-bit sum with the
+- Requantizer stages: registered read of the set's channel; bias add; four 32 x 4 partial products; 49-bit sum with the
   rounding bit; shift, clamp and ReLU. A shift of 48 or more gives 0. Bit 7 of every
   output channel is always 0 after ReLU and is tied low.
 

@@ -1,6 +1,6 @@
 // Search lane partition: parent entries, neighbor search, gather and result drain.
 module sce_lane #(
-  parameter int SEARCH_CONTEXTS = 16
+  parameter int SEARCH_CONTEXTS = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,

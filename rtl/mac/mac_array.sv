@@ -10,12 +10,13 @@ module mac_array (
   input  logic         fetch_tag,
   input  logic         fetch_half,
   input  logic [63:0]  fetch_payload,
-  output logic         marker_busy,
-  output logic         load_valid,
-  output logic [255:0] load_value,
-  output logic [1:0]   load_lane,
-  output logic         load_last,
-  output logic [7:0]   load_index
+  input  logic [2:0]   requant_set,
+  input  logic [2:0]   requant_channel,
+  output logic [31:0]  requant_value,
+  output logic         marker_valid,
+  output logic [2:0]   marker_set,
+  output logic         marker_last,
+  output logic [7:0]   marker_index
 );
 
   logic row_clk;
@@ -44,11 +45,13 @@ module mac_array (
   logic [1:0]  total_lane;
   logic        total_tag;
   logic        total_half;
+  logic [15:0] total_source;     // one-hot {set, half} to add to, none for a fresh half
   logic [8:0]  total_end;
+
+  logic [1:0]  stale [8];        // halves whose sums went to the requantizer
 
   logic [2:0]   set;
   logic [255:0] set_value [8];
-  logic [255:0] selected;
   logic [127:0] selected_half;
   logic [127:0] write_data;
 
@@ -139,19 +142,25 @@ module mac_array (
     total_end <= product_end;
   end
 
-  assign marker_busy = row_marker || product_marker || total_marker;
-
   // ACCUMULATE
   // Every set takes the same write data, so a set flop has no input logic of its own.
   // During reset all gates open and the data is zero, which clears the random
-  // power-up state. A marker opens both halves of its set to clear it.
+  // power-up state.
   assign set = {total_lane, total_tag};
-  assign selected = set_value[set];
-  assign selected_half = total_half ? selected[255:128] : selected[127:0];
+
+  always_comb begin
+    selected_half = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (total_source[2*s+h])
+          selected_half = selected_half | set_value[s][128*h +: 128];
+      end
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      if (!rst_n || total_marker)
+      if (!rst_n)
         write_data[32*q +: 32] = '0;
       else
         write_data[32*q +: 32] = selected_half[32*q +: 32] + {{13{channel_total[q][18]}}, channel_total[q]};
@@ -162,9 +171,9 @@ module mac_array (
     logic hit;
     logic [1:0] enable;
 
-    assign hit = (total_pair || total_marker) && set == 3'(s);
-    assign enable[0] = !rst_n || (hit && (total_marker || !total_half));
-    assign enable[1] = !rst_n || (hit && (total_marker || total_half));
+    assign hit = total_pair && set == 3'(s);
+    assign enable[0] = !rst_n || (hit && !total_half);
+    assign enable[1] = !rst_n || (hit && total_half);
 
     mac_accumulator u_set (
       .clk        (clk),
@@ -175,11 +184,38 @@ module mac_array (
     );
   end
 
-  // SNAPSHOT LOAD
-  assign load_valid = total_marker;
-  assign load_value = selected;
-  assign load_lane = total_lane;
-  assign load_last = total_end[8];
-  assign load_index = total_end[7:0];
+  // FRESH START
+  // A marker leaves its set in place for the requantizer, and the first pair of the
+  // next center writes each half without adding the old sums. This relies on every
+  // center having a pair, which tap 13 (the center itself) always gives. The source is
+  // decoded a stage early. Only the other half of the same pair can follow an item of
+  // the set one cycle behind, so the stale flag that it reads is never out of date.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      for (int h = 0; h < 2; h++) begin
+        total_source[2*s+h] <= {product_lane, product_tag} == 3'(s) && product_half == 1'(h) && !stale[s][h];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++)
+        stale[s] <= 2'b00;
+    end else if (total_marker) begin
+      stale[set] <= 2'b11;
+    end else if (total_pair) begin
+      stale[set][total_half] <= 1'b0;
+    end
+  end
+
+  // REQUANTIZER READ
+  assign requant_value = set_value[requant_set][32*requant_channel +: 32];
+
+  // MARKER
+  assign marker_valid = total_marker;
+  assign marker_set = set;
+  assign marker_last = total_end[8];
+  assign marker_index = total_end[7:0];
 
 endmodule

@@ -8,8 +8,8 @@ module mac_issue (
   output logic        tap_ready,
   input  logic [72:0] tap_data,
   input  logic [1:0]  write_pending,
-  input  logic        marker_busy,     // a marker is in the array's later stages
-  input  logic        marker_room,     // the snapshot is free by the time a marker issued now arrives
+  input  logic        set_release,       // the requantizer reads the first channel of a set
+  input  logic [2:0]  set_release_index,
   output logic        active_bank,
   output logic        read_valid,
   output logic [5:0]  read_row,
@@ -40,9 +40,11 @@ module mac_issue (
   logic config_ready;
   logic config_go;
 
-  logic half;
-  logic pair_go;
-  logic marker_go;
+  logic       half;
+  logic       pair_go;
+  logic       marker_go;
+  logic [2:0] head_set;
+  logic [7:0] waiting;            // sets with a marker issued and no channel read yet
 
   logic        issue_pair;
   logic        issue_marker;
@@ -114,12 +116,11 @@ module mac_issue (
   end
 
   // ISSUE
-  // A pair takes two cycles, one for each weight row. A marker waits until the marker
-  // ahead of it has reached the snapshot and the snapshot will be free when it arrives,
-  // so markers never meet a busy requantizer.
-  assign pair_go = head_valid && !head_marker && config_ready;
-  assign marker_go = head_valid && head_marker && config_ready && marker_room
-                     && !marker_busy && !issue_marker && !fetch_marker;
+  // A pair takes two cycles, one for each weight row. Neither a pair nor a marker of a
+  // set issues while the set waits for the requantizer, which reads it in place.
+  assign head_set = {head_lane, head_tag};
+  assign pair_go = head_valid && !head_marker && config_ready && !waiting[head_set];
+  assign marker_go = head_valid && head_marker && config_ready && !waiting[head_set];
   assign head_pop = marker_go || (pair_go && half);
 
   always_ff @(posedge clk) begin
@@ -127,6 +128,21 @@ module mac_issue (
       half <= 1'b0;
     else if (pair_go)
       half <= !half;
+  end
+
+  // WAITING SETS
+  // A set is released in the cycle that its channel 0 is read. A pair issued in the
+  // next cycle writes the first half three cycles after channel 3 is read, and the
+  // second half at the edge that reads channel 7, which still sees the old value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      if (set_release)
+        waiting[set_release_index] <= 1'b0;
+      if (marker_go)
+        waiting[head_set] <= 1'b1;
+    end
   end
 
   assign read_valid = pair_go || config_go;

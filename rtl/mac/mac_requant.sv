@@ -6,12 +6,15 @@ module mac_requant (
   input  logic [255:0] read_data,
   input  logic         fetch_bias,
   input  logic         fetch_scale,
-  input  logic         load_valid,
-  input  logic [255:0] load_value,
-  input  logic [1:0]   load_lane,
-  input  logic         load_last,
-  input  logic [7:0]   load_index,
-  output logic         marker_room,
+  input  logic         marker_valid,
+  input  logic [2:0]   marker_set,
+  input  logic         marker_last,
+  input  logic [7:0]   marker_index,
+  output logic [2:0]   requant_set,
+  output logic [2:0]   requant_channel,
+  input  logic [31:0]  requant_value,
+  output logic         set_release,
+  output logic [2:0]   set_release_index,
   output logic         out_valid,
   input  logic         out_ready,
   output logic [74:0]  out_data
@@ -19,23 +22,30 @@ module mac_requant (
 
   logic bias_clk;
   logic scale_clk;
-  logic snapshot_clk;
 
   logic [31:0] bias [8];
   logic [15:0] multiplier [8];
   logic [5:0]  shift [8];
 
-  logic [255:0] snapshot;
-  logic [10:0]  snapshot_tag;    // {lane, last, entry index}
-  logic         snapshot_busy;
-  logic         snapshot_started;
+  logic         head_valid;
+  logic [2:0]   head_set;
+  logic         head_last;
+  logic [7:0]   head_index;
+  logic         unused_queue_ready;
+  logic [2:0]   reading_set;
+  logic [10:0]  reading_tag;     // {lane, last, entry index}
+  logic         reading;
   logic [2:0]   channel;
-  logic         channel_go;
   logic         center_start;
   logic         result_move;
   logic [1:0]   centers;         // started and not yet sent
   logic [1:0]   centers_started;
   logic [1:0]   centers_sent;
+
+  logic        picked_valid;
+  logic [10:0] picked_tag;
+  logic [31:0] picked_value;
+  logic [2:0]  picked_channel;
 
   logic        biased_valid;
   logic        biased_final;
@@ -98,47 +108,52 @@ module mac_requant (
     end
   end
 
-  // SNAPSHOT
-  sce_clock_gate u_snapshot_gate (
-    .clk         (clk),
-    .enable      (load_valid),
-    .test_enable (scan_en),
-    .gated_clk   (snapshot_clk)
+  // MARKER QUEUE
+  // The issue stage holds a set from its marker until the set is read, so each set has
+  // at most one entry and eight never overflow.
+  sce_fifo #(
+    .WIDTH (12),
+    .DEPTH (8)
+  ) u_markers (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (marker_valid),
+    .in_ready  (unused_queue_ready),
+    .in_data   ({marker_set, marker_last, marker_index}),
+    .out_valid (head_valid),
+    .out_ready (center_start),
+    .out_data  ({head_set, head_last, head_index})
   );
 
-  always_ff @(posedge snapshot_clk) begin
-    snapshot <= load_value;
-    snapshot_tag <= {load_lane, load_last, load_index};
-  end
-
   // CHANNEL SEQUENCE
-  // A center starts only while fewer than two centers are between the snapshot and the
-  // output port, so the assembly register never has to hold back a channel.
-  assign channel_go = snapshot_busy && (snapshot_started || centers != 2'd2);
-  assign center_start = channel_go && !snapshot_started;
+  // A center starts only while fewer than two centers are between the set and the
+  // output port, so the assembly register never has to hold back a channel. Its eight
+  // channels are then read in the next eight cycles without a pause, and the next
+  // center can start with the last of them.
+  assign center_start = head_valid && centers != 2'd2 && (!reading || channel == 3'd7);
   assign result_move = out_valid && out_ready;
 
-  // A marker issued now reaches the snapshot six cycles later. Once channel 2 is under
-  // way, channel 7 leaves in time.
-  assign marker_room = !snapshot_busy || (snapshot_started && channel >= 3'd2);
+  assign set_release = reading && channel == 3'd0;
+  assign set_release_index = reading_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snapshot_busy <= 1'b0;
-      snapshot_started <= 1'b0;
+      reading <= 1'b0;
       channel <= '0;
     end else begin
-      if (channel_go) begin
+      if (reading)
         channel <= channel + 3'd1;
-        snapshot_started <= channel != 3'd7;
-        if (channel == 3'd7)
-          snapshot_busy <= 1'b0;
-      end
-      if (load_valid) begin
-        snapshot_busy <= 1'b1;
-        snapshot_started <= 1'b0;
-        channel <= '0;
-      end
+      if (center_start)
+        reading <= 1'b1;
+      else if (channel == 3'd7)
+        reading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (center_start) begin
+      reading_set <= head_set;
+      reading_tag <= {head_set[2:1], head_last, head_index};
     end
   end
 
@@ -155,20 +170,38 @@ module mac_requant (
       centers <= centers_started;
   end
 
+  // SET READ
+  // The read reaches across all eight sets, so its word is registered ahead of the bias add.
+  assign requant_set = reading_set;
+  assign requant_channel = channel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      picked_valid <= 1'b0;
+    else
+      picked_valid <= reading;
+  end
+
+  always_ff @(posedge clk) begin
+    picked_tag <= reading_tag;
+    picked_value <= requant_value;
+    picked_channel <= channel;
+  end
+
   // BIAS
   always_ff @(posedge clk) begin
     if (!rst_n)
       biased_valid <= 1'b0;
     else
-      biased_valid <= channel_go;
+      biased_valid <= picked_valid;
   end
 
   always_ff @(posedge clk) begin
-    biased_final <= channel == 3'd7;
-    biased_tag <= snapshot_tag;
-    biased_sum <= snapshot[32*channel +: 32] + bias[channel];
-    biased_multiplier <= multiplier[channel];
-    biased_shift <= shift[channel];
+    biased_final <= picked_channel == 3'd7;
+    biased_tag <= picked_tag;
+    biased_sum <= picked_value + bias[picked_channel];
+    biased_multiplier <= multiplier[picked_channel];
+    biased_shift <= shift[picked_channel];
   end
 
   // SCALE

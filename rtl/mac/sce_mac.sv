@@ -34,14 +34,16 @@ module sce_mac (
   logic        fetch_half;
   logic [63:0] fetch_payload;
 
-  logic marker_busy;
-  logic marker_room;
+  logic        marker_valid;
+  logic [2:0]  marker_set;
+  logic        marker_last;
+  logic [7:0]  marker_index;
 
-  logic         load_valid;
-  logic [255:0] load_value;
-  logic [1:0]   load_lane;
-  logic         load_last;
-  logic [7:0]   load_index;
+  logic [2:0]  requant_set;
+  logic [2:0]  requant_channel;
+  logic [31:0] requant_value;
+  logic        set_release;
+  logic [2:0]  set_release_index;
 
   logic unused;
 
@@ -66,19 +68,19 @@ module sce_mac (
 
   // ISSUE
   mac_issue u_issue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .cfg_bank      (cfg_bank),
-    .cfg_run       (cfg_run),
-    .tap_valid     (tap_valid),
-    .tap_ready     (tap_ready),
-    .tap_data      (tap_data),
-    .write_pending (write_pending),
-    .marker_busy   (marker_busy),
-    .marker_room   (marker_room),
-    .active_bank   (active_bank),
-    .read_valid    (read_valid),
-    .read_row      (read_row),
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg_bank          (cfg_bank),
+    .cfg_run           (cfg_run),
+    .tap_valid         (tap_valid),
+    .tap_ready         (tap_ready),
+    .tap_data          (tap_data),
+    .write_pending     (write_pending),
+    .set_release       (set_release),
+    .set_release_index (set_release_index),
+    .active_bank       (active_bank),
+    .read_valid        (read_valid),
+    .read_row          (read_row),
     .fetch_pair        (fetch_pair),
     .fetch_marker      (fetch_marker),
     .fetch_bias        (fetch_bias),
@@ -91,41 +93,45 @@ module sce_mac (
 
   // MULTIPLY AND ACCUMULATE
   mac_array u_array (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .read_data   (read_data),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .read_data       (read_data),
     .fetch_pair      (fetch_pair),
     .fetch_marker    (fetch_marker),
     .fetch_lane      (fetch_lane),
     .fetch_tag       (fetch_tag),
     .fetch_half      (fetch_half),
     .fetch_payload   (fetch_payload),
-    .marker_busy (marker_busy),
-    .load_valid  (load_valid),
-    .load_value  (load_value),
-    .load_lane   (load_lane),
-    .load_last   (load_last),
-    .load_index  (load_index)
+    .requant_set     (requant_set),
+    .requant_channel (requant_channel),
+    .requant_value   (requant_value),
+    .marker_valid    (marker_valid),
+    .marker_set      (marker_set),
+    .marker_last     (marker_last),
+    .marker_index    (marker_index)
   );
 
   // REQUANTIZATION
   mac_requant u_requant (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .read_data   (read_data),
-    .fetch_bias      (fetch_bias),
-    .fetch_scale     (fetch_scale),
-    .load_valid  (load_valid),
-    .load_value  (load_value),
-    .load_lane   (load_lane),
-    .load_last   (load_last),
-    .load_index  (load_index),
-    .marker_room (marker_room),
-    .out_valid   (out_valid),
-    .out_ready   (out_ready),
-    .out_data    (out_data)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .read_data         (read_data),
+    .fetch_bias        (fetch_bias),
+    .fetch_scale       (fetch_scale),
+    .marker_valid      (marker_valid),
+    .marker_set        (marker_set),
+    .marker_last       (marker_last),
+    .marker_index      (marker_index),
+    .requant_set       (requant_set),
+    .requant_channel   (requant_channel),
+    .requant_value     (requant_value),
+    .set_release       (set_release),
+    .set_release_index (set_release_index),
+    .out_valid         (out_valid),
+    .out_ready         (out_ready),
+    .out_data          (out_data)
   );
 
 endmodule
