@@ -1,0 +1,133 @@
+Bojnurd-SCE budgets
+===================
+
+The lanes and the multiply array are hardened apart from the top, so every path that
+crosses a partition edge is timed in two halves: the partition times its own part
+against its port delays, and the top times the rest against the partition's timing
+view. This note derives the port delays of both partitions, the budget of the remote
+request path, the clock insertion limits that keep the halves consistent, and the
+split of the IR-drop limit between the levels.
+
+All figures are at the slow corner (SS, 0.63 V, 100 C). The period is 889 ps, setup
+uncertainty is 27 ps and hold uncertainty 8 ps, and every cell and net is derated by
+5% early and late (10% on the SRAM macros, which have a typical view only). The SDC
+files are in ps and fF.
+
+Port budgets
+------------
+
+Every partition port is registered on both sides, so a crossing path runs from a
+register in one level, through that level's pin and the top's wiring, into a register
+of the other level. The inside part and the outside part must add up to one period.
+Port delays count from the mean clock arrival at the level's own registers (the
+``at_mean_arrival`` reference), so clock insertion does not enter the budget itself.
+
+We sized the inside parts from the synthesized partitions and the outside parts from
+the floorplan, where a crossbar or arbiter register stands at most about 200 um from
+any partition pin:
+
+- A partition output leaves its port register through an output buffer: clock to
+  output about 60 ps, buffer and a short wire to the south edge about 40 ps. Inside
+  we keep 35% (311 ps), which leaves 578 ps for the top's wire, its skid or arbiter
+  logic and the capture register.
+- A partition input goes through an input buffer and at most an enable or skid mux
+  into its register, about 150 to 250 ps with setup and uncertainty. Inside we keep
+  40% (356 ps), and the top has 533 ps from its register to the pin.
+- The lane's ``req_in_*`` pins feed the fence compare before the request register:
+  32 parallel 27-bit compares, the window select and the entry limit. Synthesized
+  without wires this path is about 430 ps from the pin, so the lane keeps 65%
+  (578 ps) and the top has 311 ps. That covers the crossbar register (about 60 ps)
+  and 200 um of buffered wire (about 100 ps) with room for the route to the farthest
+  lane.
+
+================ =================================== ============= ============
+Level            Ports                               Input delay   Output delay
+================ =================================== ============= ============
+``sce_lane``     ``req_in_valid``, ``req_in_data``   311 ps (35%)
+``sce_lane``     every other input                   533 ps (60%)
+``sce_lane``     every output                                      578 ps (65%)
+``sce_mac``      every input                         533 ps (60%)
+``sce_mac``      every output                                      578 ps (65%)
+================ =================================== ============= ============
+
+The minimum delays are 0 on every port, so hold at a partition edge is met inside the
+partition for any top register that launches at the mean clock arrival. The
+partition's ``rst_n`` is the top's synchronized core reset, a plain synchronous input
+with the 533 ps budget: inside the partition it fans out to every register with a
+reset, and 356 ps covers a buffer tree of five levels. In shift mode both clocks run
+at 10 ns and every port has 4 ns on each side.
+
+The top's own ports take the specification's budgets: AXI4-Lite and ``irq`` at 50% of
+``axi_clk`` (889 ps), the scratchpad channels at 578 ps. The test ports have 50% of
+``clk`` in functional mode, and scan chain 11 counts from ``axi_clk``.
+
+Remote request path
+-------------------
+
+An uncontended remote request that ends after one probe passes nine registers (see
+the plan, section Remote request latency). Each step is a register-to-register path
+of one cycle, so the latency in cycles is set by the register count and the budgets
+only have to close each step. Four steps cross a partition edge:
+
+==== =================================================== ==============================
+Edge Step                                                Budget
+==== =================================================== ==============================
+2    requester's ``req_out`` register to crossbar        lane 311 ps, top 578 ps
+3    crossbar register to owner's request register       top 311 ps, lane 578 ps
+8    owner's ``rsp_out`` register to crossbar            lane 311 ps, top 578 ps
+9    crossbar register to requester's ``rsp_in`` register top 533 ps, lane 356 ps
+==== =================================================== ==============================
+
+Edges 4 to 7 stay inside the owner lane: the grant into K0 or K1, the probe loop of
+two cycles beside the key banks, and the F0 read into the response port register.
+The probe loop has the bank's 218 ps clock to output, derated to 240 ps, in its first
+cycle, and the 27-bit compare, next-probe select and grant in its second.
+
+Clock insertion
+---------------
+
+Because each level's budgets count from its own mean arrival, the halves of a
+crossing path add up to the period only if a partition's registers see the clock when
+the top's registers do. Sign-off also holds the registers on port paths to within
+30 ps of their level's mean arrival. We therefore set these limits at the slow
+corner:
+
+==================================================== =========================
+Quantity                                             Limit
+==================================================== =========================
+insertion from a partition's ``clk`` pin to its      200 ps
+registers
+insertion from the top's ``clk`` port to the top's   320 ps
+registers
+top's arrival at a partition's ``clk`` pin plus that equal to the top's mean,
+partition's insertion                                within 30 ps
+arrival of any port register against its level's     30 ps
+mean
+==================================================== =========================
+
+The 5% derate applies to the part of the tree that two registers do not share. On a
+crossing path that is about the partition's own 200 ps and 100 ps of the top's
+branch, so each crossing loses about 30 ps of setup and 30 ps of hold to derates,
+which the 35% and 40% inside parts absorb.
+
+The scratchpad port leaves 311 ps inside the top. An input needs its buffer and a
+short wire (about 50 ps), setup (about 20 ps), the 27 ps uncertainty, up to 30 ps of
+offset from the mean arrival and 5% of the top's insertion against the mean-arrival
+reference, about 16 ps at 320 ps: 143 ps in all. The slowest output is ``ld_ready``,
+the ready register gated by the synchronized core reset: clock to output, the
+synchronizer's test bypass, the AND gate and the output buffer take about 190 ps
+without wires, and with uncertainty, offset and derate about 263 ps. The 320 ps limit
+on the top's insertion therefore keeps about 48 ps of the port's 311 ps, and every
+further 100 ps of insertion would cost 5 ps more. The core reset synchronizer and the
+gates of ``ld_ready`` and ``st_valid`` must stay beside the south pins, off the reset's
+buffer tree.
+
+IR drop
+-------
+
+The specification allows 2.5% static drop on each rail, and the drops of the levels
+add where a partition's supply pins meet the top's grid. We give the top 1.5% for its
+M7 to M9 mesh and the strip, measured from the bumps to the partitions' M6 pins and to
+its own cells, and each partition 1.0% from its M6 pins to its cells and macros. At
+0.63 V that is 9.5 mV and 6.3 mV, 15.8 mV in the worst lane. The limit files of the
+levels hold these shares.
