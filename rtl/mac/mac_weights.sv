@@ -53,9 +53,11 @@ module mac_weights (
   // The macro has no write mask, so the row is written once, in the cycle after its
   // last quarter arrives. The next row's first quarter may replace quarter 0 at the
   // edge of that write, so the write data pins need their hold time met in layout.
-  always_ff @(posedge clk) begin
-    if (beat_valid)
-      row_data[64*beat_quarter +: 64] <= beat_data;
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    always_ff @(posedge clk) begin
+      if (beat_valid && beat_quarter == 2'(q))
+        row_data[64*q +: 64] <= beat_data;
+    end
   end
 
   // MACRO PORTS
