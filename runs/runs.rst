@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with the setup uncertainty of 27 ps and 5% derates; hold at the
+fast corner. Placement figures use placement parasitics and ideal clocks. A dash
+means the stage did not produce that figure. Records of the runs that decided
+something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - trial-synthesis
+     - abd7a4d
+     - all
+     - synthesis
+     - -55.1 (estimate)
+     - -1,664
+     - -
+     - -
+     - -
+     - -
+     - ``trial-synthesis.rst``
+   * - trial-placement
+     - 6c2a77c
+     - sce_lane
+     - detailed placement
+     - +46.7
+     - 0
+     - -
+     - -
+     - -
+     - 59.7%
+     - ``trial-placement.rst``
+   * - trial-placement
+     - 6c2a77c
+     - sce_mac
+     - detailed placement
+     - -0.7
+     - -0.7
+     - -
+     - -
+     - -
+     - 57.0%
+     - ``trial-placement.rst``
+   * - trial-placement
+     - 6c2a77c
+     - sce_top
+     - global route
+     - -32.5
+     - -53.6
+     - -
+     - 28
+     - -
+     - 65.9%
+     - ``trial-placement.rst``
