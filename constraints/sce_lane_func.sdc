@@ -16,8 +16,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
-# Functional mode holds the test bypass and scan shift off.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -34,7 +33,7 @@ set_input_delay {*}$outside -max 311 $fence_inputs
 set_input_delay {*}$outside -min 0 $fence_inputs
 
 # every other input, 40% inside
-set inputs [get_ports {rst_n test_mode scan_en scan_in[*] cfg_* wr_valid wr_pool wr_last wr_data[*]
+set inputs [get_ports {rst_n scan_en scan_in[*] cfg_* wr_valid wr_pool wr_last wr_data[*]
   req_out_ready rsp_out_ready rsp_in_valid rsp_in_data[*] tap_ready drain_ready}]
 set_input_delay {*}$outside -max 533 $inputs
 set_input_delay {*}$outside -min 0 $inputs

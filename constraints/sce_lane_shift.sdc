@@ -16,8 +16,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
-# Scan shift: test mode on, every scan flop takes its scan input.
-set_case_analysis 1 [get_ports test_mode]
+# Scan shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -16,8 +16,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # MODE
-# Functional mode holds the test bypass and scan shift off.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -183,6 +183,10 @@ budgets below. Each port below has a valid/ready handshake unless it is marked
 otherwise; ready comes from a register in the receiving partition, so a receiver
 keeps room for one more beat than its ready promises.
 
+The partitions take no ``test_mode`` and the lane takes no lane number, because nothing
+inside reads them, as the clock gates use ``scan_en`` and the reset synchronizers sit in
+the top.
+
 ``sce_lane``
 ^^^^^^^^^^^^
 
@@ -190,9 +194,8 @@ keeps room for one more beat than its ready promises.
 Port                 Dir   Width  Contents
 ==================== ===== ====== ===================================================================
 clk, rst_n           in    1      core clock, synchronized core reset (synchronous, active low)
-test_mode, scan_en   in    1
+scan_en              in    1
 scan_in, scan_out    in/out 2     two scan chains
-cfg_lane_id          in    2      lane number, tied in the top
 cfg_split_keys       in    84     {split3, split2, split1}, each {ABOVE, parent key[26:0]}; steady from
                                   the end of the load phase to the end of the tile
 cfg_load             in    1      pulse: a tile's load begins (counts and fences cleared)
@@ -230,7 +233,7 @@ stat_spare           out   1      from a register whose input is 0; reserved for
 Port                 Dir   Width  Contents
 ==================== ===== ====== ===================================================================
 clk, rst_n           in    1
-test_mode, scan_en   in    1
+scan_en              in    1
 scan_in, scan_out    in/out 2
 cfg_bank             in    1      weight bank of the running tile; steady through the compute phase
 cfg_run              in    1      pulse: compute begins (read rows 54 and 55 of cfg_bank)

@@ -8,7 +8,7 @@ place_pin_groups bottom M5 {0.5 70.3} {
   {wr_valid wr_ready wr_pool wr_last wr_data*}
   {rsp_out_valid rsp_out_ready rsp_out_dest* rsp_out_data*}
   {req_in_valid req_in_ready req_in_data*}
-  {clk rst_n test_mode scan_en scan_in* scan_out* cfg_lane_id* cfg_load cfg_run cfg_drain}
+  {clk rst_n scan_en scan_in* scan_out* cfg_load cfg_run cfg_drain}
   {req_out_valid req_out_ready req_out_dest* req_out_data*}
   {rsp_in_valid rsp_in_data*}
   {cfg_split_keys*}

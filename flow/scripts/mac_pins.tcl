@@ -6,7 +6,7 @@ source $::env(FLOW_ROOT)/scripts/pin_plan.tcl
 # pool, which sit under the datapath.
 place_pin_groups bottom M5 {0.5 77.7} {
   {wr_valid wr_ready wr_data*}
-  {clk rst_n test_mode scan_en scan_in* scan_out* cfg_bank cfg_run}
+  {clk rst_n scan_en scan_in* scan_out* cfg_bank cfg_run}
   {tap_valid tap_ready tap_data*}
   {out_valid out_ready out_data*}
 }

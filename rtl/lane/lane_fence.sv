@@ -20,6 +20,7 @@ module lane_fence (
   logic [31:0] at_or_below;
   logic [31:0] equal_fence;
   logic [31:0] last_fence;
+  logic [31:0] last_valid;
 
   // FENCE STORAGE
   // A write in the cycle of the clear belongs to the new tile, so it wins.
@@ -59,7 +60,8 @@ module lane_fence (
   assign last_fence = at_or_below & ~{1'b0, at_or_below[31:1]};
   assign equal = |equal_fence;
   assign below = !at_or_below[0];
-  assign last_group = |(last_fence & ~{1'b0, fence_valid[31:1]});
+  assign last_valid = fence_valid & ~{1'b0, fence_valid[31:1]};
+  assign last_group = |(at_or_below & last_valid);
 
   always_comb begin
     group = '0;

@@ -336,8 +336,17 @@ module lane_probe #(
   assign take_aux[1] = aux_request && !spare[0] && spare[1];
   assign aux_grant = take_aux[0] || take_aux[1];
 
-  assign waiting_search[0] = context_search[wait_id[0]];
-  assign waiting_search[1] = context_search[wait_id[1]];
+  // The index has room for more contexts than there are, so reads by index stop at the last one.
+  always_comb begin
+    waiting_search[0] = context_search[0];
+    waiting_search[1] = context_search[0];
+    for (int c = 1; c < CONTEXTS; c++) begin
+      if (wait_id[0] == INDEX'(c))
+        waiting_search[0] = context_search[c];
+      if (wait_id[1] == INDEX'(c))
+        waiting_search[1] = context_search[c];
+    end
+  end
 
   always_comb begin
     k0_enable = key_write || go_on[0] || take_wait[0] || take_new[0] || take_aux[0];
@@ -426,6 +435,9 @@ module lane_probe #(
   // in flight to keep one write into the port per cycle.
   logic [CONTEXTS-1:0] response_select;
   logic [INDEX-1:0]    response_id;
+  search_t             response_search;
+  logic                response_hit;
+  logic [7:0]          response_address;
   logic                response_any;
   logic                pick_context;
   logic                pick_bank [2];
@@ -461,12 +473,25 @@ module lane_probe #(
   assign pick_bank[1] = !response_any && !finish[0] && finish[1];
 
   always_comb begin
+    response_search = context_search[0];
+    response_hit = context_hit[0];
+    response_address = context_address[0];
+    for (int c = 1; c < CONTEXTS; c++) begin
+      if (response_id == INDEX'(c)) begin
+        response_search = context_search[c];
+        response_hit = context_hit[c];
+        response_address = context_address[c];
+      end
+    end
+  end
+
+  always_comb begin
     if (pick_context) begin
-      pick_hit = context_hit[response_id];
-      pick_address = context_address[response_id];
-      pick_lane = context_search[response_id].lane;
-      pick_tag = context_search[response_id].tag;
-      pick_tap = context_search[response_id].tap;
+      pick_hit = response_hit;
+      pick_address = response_address;
+      pick_lane = response_search.lane;
+      pick_tag = response_search.tag;
+      pick_tap = response_search.tap;
     end else if (pick_bank[0]) begin
       pick_hit = bank_hit[0];
       pick_address = bank_address[0];

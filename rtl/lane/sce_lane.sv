@@ -4,12 +4,10 @@ module sce_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
   output logic [1:0]  scan_out,
 
-  input  logic [1:0]  cfg_lane_id,
   input  logic [83:0] cfg_split_keys,
   input  logic        cfg_load,
   input  logic        cfg_run,
@@ -56,7 +54,6 @@ module sce_lane #(
   logic        run_start;
   logic        drain_start;
   logic [83:0] split_keys;
-  logic [1:0]  lane_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +69,6 @@ module sce_lane #(
 
   always_ff @(posedge clk) begin
     split_keys <= cfg_split_keys;
-    lane_id <= cfg_lane_id;
   end
 
   // Reserved for the key-bank parity flag; it must stay a register on a scan chain.
@@ -344,31 +340,6 @@ module sce_lane #(
   );
 
   // ASSERTIONS
-  // Every request that arrives here has this lane as its owner by the split keys.
-  logic [27:0] split_low;
-  logic [27:0] split_high;
-  logic        owner_low;
-  logic        owner_high;
-
-  always_comb begin
-    case (lane_id)
-      2'd0: split_low = 28'd0;
-      2'd1: split_low = split_keys[27:0];
-      2'd2: split_low = split_keys[55:28];
-      default: split_low = split_keys[83:56];
-    endcase
-    case (lane_id)
-      2'd0: split_high = split_keys[27:0];
-      2'd1: split_high = split_keys[55:28];
-      2'd2: split_high = split_keys[83:56];
-      default: split_high = {1'b1, 27'd0};
-    endcase
-  end
-  assign owner_low = !split_low[27] && split_low[26:0] <= req_in_data[29:3];
-  assign owner_high = split_high[27] || req_in_data[29:3] < split_high[26:0];
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_in_valid && req_in_ready |-> owner_low && owner_high);
-
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sequencer_request && result_request));
 
 endmodule

@@ -15,21 +15,17 @@ module sce_fifo #(
 
   localparam int PTR = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-  logic [WIDTH-1:0] store [DEPTH];
-  logic [PTR-1:0]   write_ptr;
-  logic [PTR-1:0]   read_ptr;
-  logic [PTR:0]     count;
-  logic             full;
-  logic             empty;
-  logic             push;
-  logic             pop;
-  logic [PTR:0]     count_next;
+  logic         full;
+  logic         empty;
+  logic         push;
+  logic         pop;
+  logic [PTR:0] count;
+  logic [PTR:0] count_next;
 
   assign push = in_valid && !full;
   assign pop = out_ready && !empty;
   assign in_ready = !full;
   assign out_valid = !empty;
-  assign out_data = store[read_ptr];
 
   always_comb begin
     count_next = count;
@@ -39,11 +35,9 @@ module sce_fifo #(
       count_next = count - 1'b1;
   end
 
-  // FLAGS AND POINTERS
+  // FLAGS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
       count <= '0;
       full <= 1'b0;
       empty <= 1'b1;
@@ -51,17 +45,54 @@ module sce_fifo #(
       count <= count_next;
       full <= (count_next == (PTR+1)'(DEPTH));
       empty <= (count_next == '0);
-      if (push)
-        write_ptr <= (write_ptr == PTR'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= (read_ptr == PTR'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
     end
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push)
-      store[write_ptr] <= in_data;
+  if (DEPTH == 1) begin : g_single
+    logic [WIDTH-1:0] store;
+
+    always_ff @(posedge clk) begin
+      if (push)
+        store <= in_data;
+    end
+
+    assign out_data = store;
+  end else begin : g_ring
+    logic [WIDTH-1:0] store [DEPTH];
+    logic [PTR-1:0]   write_ptr;
+    logic [PTR-1:0]   read_ptr;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr <= '0;
+        read_ptr <= '0;
+      end else begin
+        if (push)
+          write_ptr <= (write_ptr == PTR'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        if (pop)
+          read_ptr <= (read_ptr == PTR'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push)
+        store[write_ptr] <= in_data;
+    end
+
+    // Below a power of two the pointer could name an entry that does not exist, so the
+    // read picks only among the real entries.
+    if (DEPTH == 2 ** PTR) begin : g_full_read
+      assign out_data = store[read_ptr];
+    end else begin : g_bounded_read
+      always_comb begin
+        out_data = store[0];
+        for (int i = 1; i < DEPTH; i++) begin
+          if (read_ptr == PTR'(i))
+            out_data = store[i];
+        end
+      end
+    end
   end
 
 endmodule

@@ -2,7 +2,6 @@
 module sce_mac (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
   output logic [1:0]  scan_out,
@@ -48,9 +47,9 @@ module sce_mac (
   logic unused;
 
   // SCAN
-  // The chains are stitched in layout. Test mode needs no logic here.
+  // The chains are stitched in layout.
   assign scan_out = 2'b00;
-  assign unused = ^{test_mode, scan_in};
+  assign unused = ^scan_in;
 
   // WEIGHT BANKS
   mac_weights u_weights (

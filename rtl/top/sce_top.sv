@@ -333,11 +333,9 @@ module sce_top (
   sce_lane u_lane0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[1:0]),
     .scan_out       (scan_out[1:0]),
-    .cfg_lane_id    (2'd0),
     .cfg_split_keys (cfg_split_keys),
     .cfg_load       (cfg_load),
     .cfg_run        (cfg_run),
@@ -374,11 +372,9 @@ module sce_top (
   sce_lane u_lane1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:2]),
     .scan_out       (scan_out[3:2]),
-    .cfg_lane_id    (2'd1),
     .cfg_split_keys (cfg_split_keys),
     .cfg_load       (cfg_load),
     .cfg_run        (cfg_run),
@@ -415,7 +411,6 @@ module sce_top (
   sce_mac u_mac (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[5:4]),
     .scan_out  (scan_out[5:4]),
@@ -435,11 +430,9 @@ module sce_top (
   sce_lane u_lane2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:6]),
     .scan_out       (scan_out[7:6]),
-    .cfg_lane_id    (2'd2),
     .cfg_split_keys (cfg_split_keys),
     .cfg_load       (cfg_load),
     .cfg_run        (cfg_run),
@@ -476,11 +469,9 @@ module sce_top (
   sce_lane u_lane3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[9:8]),
     .scan_out       (scan_out[9:8]),
-    .cfg_lane_id    (2'd3),
     .cfg_split_keys (cfg_split_keys),
     .cfg_load       (cfg_load),
     .cfg_run        (cfg_run),
@@ -516,5 +507,20 @@ module sce_top (
 
   // The top's own chains are stitched in layout.
   assign scan_out[11:10] = 2'b00;
+
+  // ASSERTIONS
+  // Lane n owns the parent keys from split key n up to split key n+1. Lane 0 has no lower
+  // bound and lane 3 no upper one, and a split key marked ABOVE lies above every parent key.
+  function automatic logic owned_by(input int lane, input logic [83:0] split_keys, input logic [26:0] parent);
+    logic [4:0][27:0] bounds;
+    bounds = {1'b1, 27'd0, split_keys, 28'd0};
+    owned_by = !bounds[lane][27] && bounds[lane][26:0] <= parent
+            && (bounds[lane+1][27] || parent < bounds[lane+1][26:0]);
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_owner
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+      req_in_valid[lane] && req_in_ready[lane] |-> owned_by(lane, cfg_split_keys, req_in_data[lane][29:3]));
+  end
 
 endmodule
