@@ -1,0 +1,9 @@
+-y rtl/lib
+-y rtl/lane
+-y rtl/mac
+-y rtl/top
++libext+.sv
+tb/models/fakeram_256x64.sv
+tb/models/fakeram7_64x256.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tests/scan/reset_tb.sv
