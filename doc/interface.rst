@@ -92,7 +92,9 @@ The load channel carries blocks. Each block starts with a header beat, whose bit
 after every data beat of the previous block has been taken. It then takes the block's
 data beats once ENABLE is set and the block may start (see below), and reads the block
 to its end. No beat moves while the engine waits, so the scratchpad sees ``ld_ready``
-low between a header and its data until then.
+low between a header and its data until then. Once a block's data may move, the
+engine takes one beat a cycle whenever the scratchpad offers one, losing at most eight
+cycles over a block.
 
 =========== ======== ====================================================================
 Kind        [95:88]  Other header fields
@@ -224,6 +226,8 @@ design; it is reserved for the key-bank parity check.
 
 The register file accepts one write and one read at a time. The write address and data
 may arrive in either order or together, and the write is accepted when both are present.
+While a write waits for its other half, the ready of the half already taken stays low,
+so the next write's halves are not taken before the write has both.
 A read and a write that are accepted in the same ``axi_clk`` cycle are ordered read
 first: the read returns the value from before the write.
 

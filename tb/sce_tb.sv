@@ -4,7 +4,7 @@ module sce_tb;
 
   // ENTRIES OF THE CASE FILES
   localparam int LOAD_DEPTH = 8192;
-  localparam int STORE_DEPTH = 2048;
+  localparam int STORE_DEPTH = 8192;
   localparam logic [3:0] TAG_BEAT = 4'h0;
   localparam logic [3:0] TAG_MARK = 4'h1;        // end of a segment
   localparam logic [3:0] TAG_END_ANY = 4'h2;     // end beat after undefined results
@@ -146,7 +146,10 @@ module sce_tb;
   // CLOCKS
   bit axi_phase;
 
+  // The design's assertions judge nothing before reset has acted, since a netlist run
+  // starts from random state.
   initial begin
+    $assertoff;
     clk = 1'b0;
     axi_clk = 1'b0;
     axi_phase = 1'b0;
@@ -480,7 +483,8 @@ module sce_tb;
           load_active = 1'b0;
       end
     end
-    st_ready = !chance(store_stall_percent);
+    // no store beat is taken before reset has acted, since a netlist starts from random state
+    st_ready = judging && !chance(store_stall_percent);
 
     // what the next rising edge will take
     if (judging && core_held) begin
@@ -557,9 +561,42 @@ module sce_tb;
     end
   endtask
 
+  // LOAD RATE
+  // Once a block's data may move, the load channel takes one beat a cycle. A block that the
+  // bench offered without gaps may lose BLOCK_SLACK cycles between its first and last data beat.
+  localparam int BLOCK_SLACK = 8;
+
+  task automatic check_load_rate();
+    int index;
+    int left;
+    int lost;
+    if (load_gap_percent != 0)
+      return;
+    index = 0;
+    while (load_tag(index) != TAG_NONE) begin
+      if (load_tag(index) != TAG_BEAT) begin
+        index++;
+        continue;
+      end
+      left = 0;
+      if (load_entries[index][95:88] == 8'h01)
+        left = int'(load_entries[index][10:0]);
+      else if (load_entries[index][95:88] == 8'h02)
+        left = 224;
+      if (left > 1 && load_time[index + 1] >= 0 && load_time[index + left] >= 0) begin
+        lost = load_time[index + left] - load_time[index + 1] - (left - 1);
+        if (lost > BLOCK_SLACK)
+          fail($sformatf("block at load entry %0d lost %0d cycles while its %0d data beats were offered without gaps",
+                         index, lost, left));
+      end
+      index += 1 + left;
+    end
+  endtask
+
   // Checks that the whole load stream was taken and no store beat is left over.
   task automatic check_stream_end();
     wait_cycles(64);
+    check_load_rate();
     if (load_active || load_tag(load_pointer) == TAG_BEAT)
       fail($sformatf("load entry %0d was never taken", load_pointer));
     if (store_tag(store_pointer) == TAG_BEAT || store_tag(store_pointer) == TAG_END_ANY)
@@ -721,6 +758,121 @@ module sce_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // Two writes back to back, each led by the same channel (order 1: address, order 2: data).
+  // The register file takes one write at a time, so the second write's leading half must
+  // not be accepted before the first write has its other half.
+  localparam int OVERLAP_HOLD = 4;
+
+  task automatic axi_write_overlapped(input logic [7:0] first_address, input logic [31:0] first_data,
+                                      input logic [7:0] second_address, input logic [31:0] second_data,
+                                      input int order);
+    bit address_lead;
+    bit lead_moving;
+    bit trail_moving;
+    bit first_done;
+    bit second_lead_done;
+    bit second_trail_done;
+    int responses;
+    int waited;
+    string lead_name;
+    string trail_name;
+    address_lead = order != 2;
+    lead_name = address_lead ? "address" : "data";
+    trail_name = address_lead ? "data" : "address";
+    axi_drive_point();
+    s_axi_awaddr = first_address;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = address_lead;
+    s_axi_wvalid = !address_lead;
+    s_axi_bready = 1'b1;
+    responses = 0;
+
+    // first write's leading half, then the second's in the next cycle
+    waited = 0;
+    do begin
+      axi_sample_point();
+      lead_moving = address_lead ? s_axi_awready === 1'b1 : s_axi_wready === 1'b1;
+      axi_drive_point();
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("leading half of the write to %h not accepted", first_address));
+        finish_run();
+      end
+    end while (!lead_moving);
+    if (address_lead)
+      s_axi_awaddr = second_address;
+    else
+      s_axi_wdata = second_data;
+
+    // the second write's leading half waits while the first write lacks its other half
+    repeat (OVERLAP_HOLD) begin
+      axi_sample_point();
+      lead_moving = address_lead ? s_axi_awready === 1'b1 : s_axi_wready === 1'b1;
+      if (s_axi_bvalid === 1'b1)
+        responses++;
+      axi_drive_point();
+      if (lead_moving) begin
+        fail($sformatf("second write's %s accepted while the write to %h waited for its %s", lead_name,
+                       first_address, trail_name));
+        break;
+      end
+    end
+
+    // the first write's other half, then the rest of the second write
+    if (address_lead) begin
+      s_axi_wdata = first_data;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_awaddr = first_address;
+      s_axi_awvalid = 1'b1;
+    end
+    first_done = 0;
+    second_lead_done = lead_moving;
+    second_trail_done = 0;
+    waited = 0;
+    while (!(first_done && second_lead_done && second_trail_done && responses >= 2)) begin
+      axi_sample_point();
+      lead_moving = address_lead ? s_axi_awvalid && s_axi_awready === 1'b1 : s_axi_wvalid && s_axi_wready === 1'b1;
+      trail_moving = address_lead ? s_axi_wvalid && s_axi_wready === 1'b1 : s_axi_awvalid && s_axi_awready === 1'b1;
+      if (s_axi_bvalid === 1'b1) begin
+        responses++;
+        if (s_axi_bresp !== 2'b00)
+          fail($sformatf("overlapped write answered %b", s_axi_bresp));
+      end
+      if (lead_moving && !second_lead_done && !first_done && !trail_moving)
+        fail("second write's leading half accepted before the first write was complete");
+      axi_drive_point();
+      if (trail_moving && !first_done) begin
+        first_done = 1;
+        if (address_lead) begin
+          s_axi_wdata = second_data;
+        end else begin
+          s_axi_awaddr = second_address;
+        end
+      end else if (trail_moving) begin
+        second_trail_done = 1;
+        if (address_lead)
+          s_axi_wvalid = 1'b0;
+        else
+          s_axi_awvalid = 1'b0;
+      end
+      if (lead_moving) begin
+        second_lead_done = 1;
+        if (address_lead)
+          s_axi_awvalid = 1'b0;
+        else
+          s_axi_wvalid = 1'b0;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("overlapped writes to %h and %h not completed", first_address, second_address));
+        finish_run();
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
   task automatic expect_register(input logic [7:0] address, input logic [31:0] expected,
                                  input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
     logic [31:0] data;
@@ -760,6 +912,7 @@ module sce_tb;
     wait_cycles(5);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    $asserton;
     wait_cycles(6);
   endtask
 
@@ -851,6 +1004,14 @@ module sce_tb;
     expect_register(ADDRESS_TILES, 32'h0, 32'hFFFF_FFFF, "after writes");
     expect_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "after writes");
     expect_register(ADDRESS_CTRL, 32'h0, 32'hFFFF_FFFF, "after writes elsewhere");
+
+    // one write at a time, with either half ahead
+    axi_write_overlapped(ADDRESS_CTRL, IRQ_DONE, 8'h40, 32'hFFFF_FFFF, 1);
+    expect_register(ADDRESS_CTRL, IRQ_DONE, 32'hFFFF_FFFF, "after a write followed closely by another address");
+    axi_write_overlapped(ADDRESS_CTRL, IRQ_ERROR, 8'h44, 32'hFFFF_FFFF, 2);
+    expect_register(ADDRESS_CTRL, IRQ_ERROR, 32'hFFFF_FFFF, "after a write followed closely by other data");
+    axi_write_overlapped(8'h48, 32'hFFFF_FFFF, ADDRESS_CTRL, 32'h0, 1);
+    expect_register(ADDRESS_CTRL, 32'h0, 32'hFFFF_FFFF, "after a write that followed another closely");
 
     // no header is read while ENABLE is clear
     play_segment();

@@ -28,7 +28,9 @@ def random_feature(rng):
     return [random_int8(rng) for _ in range(model.CHANNELS)]
 
 
-def random_weights(rng, neighbors=9, noise=False):
+def random_weights(rng, neighbors=9, noise=False, lift=0.0):
+    """Weights whose outputs mostly fall inside 0 to 127. A lift raises every bias by that many
+    standard deviations of the sum, so that sparse tiles still give outputs above 0."""
     taps = [[[random_int8(rng) for _ in range(8)] for _ in range(8)] for _ in range(model.TAPS)]
     bias, multiplier, shift = [], [], []
     spread = math.sqrt(neighbors * 8) * 74 * 74
@@ -37,7 +39,7 @@ def random_weights(rng, neighbors=9, noise=False):
         multiplier.append(scale)
         ideal = int(round(math.log2(spread * scale / 12)))
         shift.append(max(0, min(63, ideal + rng.randint(-1, 1))))
-        bias.append(int(rng.gauss(0, spread / 3)))
+        bias.append(int(rng.gauss(lift * spread, spread / 3)))
     weights = model.Weights(taps, bias, multiplier, shift)
     if noise:
         weights.field_noise = [rng.getrandbits(10) for _ in range(8)]
@@ -124,6 +126,46 @@ def voxels_in_parents(rng, sizes, origin):
             voxels.append(model.Voxel(base | octant, random_feature(rng)))
     voxels.sort(key=lambda voxel: voxel.key)
     return voxels
+
+
+def fence_tile(rng, origin, bank=0):
+    """One voxel at a random octant of each of 1,024 parents, so every lane holds 256 entries
+    and uses all 32 fences."""
+    points = []
+    for px in range(16):
+        for py in range(8):
+            for pz in range(8):
+                points.append((origin[0] + 2 * px + rng.getrandbits(1), origin[1] + 2 * py + rng.getrandbits(1),
+                               origin[2] + 2 * pz + rng.getrandbits(1)))
+    return make_tile(points, rng, bank=bank)
+
+
+def contention_tile(rng, owner, share, patch=0, columns=25, rows=24, above="far", halo_anchor=False, bank=0):
+    """Many requests at one owner lane. Every lane below it holds share voxels of a sparse plane
+    at z = 511 and sends its nine taps with dz = +1 to the owner, which holds the plane z = 512
+    from an anchor at the low corner. The owner's other voxels are a dense patch of the given
+    width, or a sample of the positions below. Lanes above the owner stay far away ("far") or
+    hold a sparse plane at x = 512 ("plane"), whose taps with dx = -1 also go to the owner."""
+    area = 64
+    grid = [(area + 2 * i, area + 2 * j) for i in range(columns) for j in range(rows)]
+    grid.sort(key=lambda point: model.morton(point[0], point[1], 0))
+    below = [(x, y, 511) for x, y in grid[:owner * share]]
+    anchor = (area - 2, area - 2, 512)
+    if patch:
+        height = (share - 1) // patch
+        cells = [(area + u, area + v) for u in range(patch) for v in range(height)]
+        cells += [(area + u, area + height) for u in range(share - 1 - len(cells))]
+    else:
+        cells = rng.sample([(x, y) for x, y, _ in below], share - 1)
+    owned = [anchor] + [(x, y, 512) for x, y in cells]
+    count = (3 - owner) * share
+    if above == "plane":
+        plane = [(512, area + 2 * i, 512 + 2 * j) for i in range(columns) for j in range(rows)]
+        plane.sort(key=lambda point: model.morton(*point))
+        upper = plane[:count]
+    else:
+        upper = [(x, y, 900) for x, y in grid[:count]]
+    return make_tile(below + owned + upper, rng, lambda point: halo_anchor and point == anchor, bank)
 
 
 # STREAM OF ONE RUN
@@ -346,6 +388,17 @@ def wall_tile(rng, axis, size=24):
     return make_tile(points, rng, halo)
 
 
+# owner lane, share, patch width, grid columns and rows, lanes above, halo anchor
+CONTENTION_SHAPES = [
+    (3, 100, 0, 25, 24, "far", False),
+    (2, 180, 13, 25, 24, "far", False),
+    (2, 65, 8, 12, 24, "plane", True),
+    (2, 129, 16, 14, 28, "plane", True),
+    (1, 65, 8, 12, 24, "plane", True),
+    (0, 65, 8, 12, 24, "plane", True),
+]
+
+
 def wall(folder):
     case = Case("wall", 71)
     rng = case.rng
@@ -360,6 +413,14 @@ def wall(folder):
                           f"{[sum(row[o] for row in matrix) for o in range(4)]}, "
                           f"lane 3 from the others {sum(matrix[r][3] for r in range(3))}, "
                           f"remote one-probe hits {single}")
+    case.weights(random_weights(rng, neighbors=2, lift=1.0), 1)
+    for owner, share, patch, columns, rows, above, halo_anchor in CONTENTION_SHAPES:
+        tile = contention_tile(rng, owner, share, patch, columns, rows, above, halo_anchor, bank=1)
+        result = case.tile(tile, f"requests crowd at lane {owner}")
+        checked = model.run_tile(tile, case.engine.banks[1], 0, with_answers=True)
+        matrix, _ = request_matrix(checked)
+        case.notes.append(f"lane {owner} flooded: lane sizes {[len(lane) for lane in result.split.lanes]}, "
+                          f"requests by owner {[sum(row[o] for row in matrix) for o in range(4)]}")
     case.write(folder)
 
 
@@ -378,6 +439,9 @@ def sequence(folder):
     case.tile(full(), "full")
     twenty = voxels_in_parents(rng, [8, 8, 4], (400, 400, 90))
     case.tile(model.Tile(twenty), "20 voxels in three parents")
+    case.weights(random_weights(rng, neighbors=2, lift=1.0), 1)
+    case.tile(fence_tile(rng, (200, 300, 400), bank=1), "1,024 parents, every fence of every lane")
+    case.tile(make_tile([(201, 301, 401)], rng, bank=1), "one voxel")
     case.write(folder)
 
 
@@ -409,7 +473,7 @@ def errors(folder):
 
 
 def main():
-    folder = HERE
+    folder = sys.argv[1] if len(sys.argv) > 1 else HERE
     workload(folder)
     random_run(folder, 1)
     random_run(folder, 2)
