@@ -8,10 +8,14 @@ include tools/synth.mk
 include tools/flow.mk
 include tb/bench.mk
 include tools/sim.mk
+include tools/equiv.mk
+include scripts/ci.mk
+include scripts/checks.mk tools/checks.mk
 
 lint: rtl-lint
 
-# What CI runs: the lock, design.json and the bench of every level through sign-off
+# The lock, design.json and the bench of every level through sign-off; make ci
+# runs these and the rest of what CI checks
 test:
 	@failed=0; \
 	for level in $(LEVELS); do \
