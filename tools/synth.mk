@@ -7,6 +7,10 @@ SYNTH_BUILD   ?= build/synth
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT  ?= medium
 
+# Any word here makes synthesis also write its inner stages to LEVEL/stages,
+# which guide the equivalence check and leave the netlist as it is.
+SYNTH_STAGES  ?=
+
 # Vt flavours; the first one gives every flop
 SYNTH_VT      ?= LVT RVT SLVT
 
@@ -21,7 +25,7 @@ SYNTH_BOXES_sce_top := -blackbox sce_lane -blackbox sce_mac
 # Kit cells and macros that the RTL instantiates, as models for lint
 LINT_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 
-export SYNTH_THREADS SYNTH_EFFORT SYNTH_VT
+export SYNTH_THREADS SYNTH_EFFORT SYNTH_VT SYNTH_STAGES
 
 .PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) synth-counts rtl-lint
 

@@ -81,7 +81,11 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  set stages [list -stages $out/stages]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 # RESULTS
 file mkdir $out
