@@ -2,7 +2,7 @@ Bojnurd-SCE floorplan
 =====================
 
 Bojnurd-SCE is laid out in three levels. The top, ``sce_top``, is a 415.152 x
-205.2 um die with the five partitions in one row along its north side
+222.21 um die with the five partitions in one row along its north side
 (``u_lane0``, ``u_lane1``, ``u_mac``, ``u_lane2``, ``u_lane3``) and a strip
 along its south side that holds the top's own logic and every horizontal
 top-level wire. The search lane, ``sce_lane``, is placed four times, unmirrored,
@@ -33,7 +33,9 @@ and pins line up with the top's without snapping:
 Top
 ---
 
-The row of partitions sets the width and the multiply array sets the height:
+The row of partitions sets the width, the search lane, the taller
+partition, sets the height, and the strip under them is sized by the buses
+that run along it:
 
 =========================== ======================================= ============
 Item                        Derivation                              Size (um)
@@ -42,17 +44,17 @@ partitions                  4 x 70.848 + 78.192                     361.584
 channels                    4 x 10.8                                43.2
 west and east margins       2 x 5.184                               10.368
 die width                                                           415.152
-strip                       1.08 margin + 50.76                     51.84
-multiply array                                                      149.85
-north margin                                                        3.51
-die height                                                          205.2
+strip                       1.08 margin + 53.46 (198 rows)          54.54
+search lane                                                         166.59
+north margin                the top's core margin                   1.08
+die height                  823 rows of 0.27 um                     222.21
 =========================== ======================================= ============
 
-The aspect ratio is 2.02 with the long side south, and the channels are
+The aspect ratio is 1.87 with the long side south, and the channels are
 10.8 um, under the plan's 12 um. The partitions' south edges are aligned at
-y = 51.84 um, so all partition pins lie on one line and the strip is one
-height (50.76 um of rows) from end to end. The lanes are 4.59 um lower than the
-multiply array at their north end, which costs nothing.
+y = 54.54 um, so all partition pins lie on one line and the strip is one
+height from end to end. The multiply array is 11.34 um lower than the lanes
+at its north end, which costs nothing.
 
 The multiply array is in the middle because the crossbar, the arbiter and the
 pool sit in the strip under it: every lane port is then within about 170 um
@@ -66,7 +68,9 @@ extent.
 
 The strip's cells are placed at a target density of 0.45. The stock 0.60
 packs the crossbar and pool under the multiply array, and lower targets
-spread the wires along the strip until it overflows:
+spread the wires along the strip until it overflows. We measured this on the
+first top, a 415.152 x 205.2 um die around partitions of the plan's sizes
+with the same 51.84 um strip:
 
 ========= ======== ======== =====================
 Density   WNS (ps) TNS (ps) Global-route overflow
@@ -76,10 +80,10 @@ Density   WNS (ps) TNS (ps) Global-route overflow
 0.35      -6.6     -6.6     394
 ========= ======== ======== =====================
 
-These figures come from one top netlist on the same partition abstracts,
-those of a lane placed with the fence region below. The failing endpoints at
-0.45 are the partitions' scan ports, which run from the west edge to lanes 2
-and 3, and the crossbar's request wires into ``u_lane0``.
+The failing endpoints at 0.45 were the partitions' scan ports, which run
+from the west edge to lanes 2 and 3, and the crossbar's request wires into
+``u_lane0``. The scan ports now have 90% of the period inside the top in the
+functional mode, where the tester leaves them static, and they pass.
 
 Strip
 ^^^^^
@@ -90,14 +94,13 @@ a vertical cut is:
 ======= ========== =============== ==========================
 Layer   Pitch (um) Tracks in strip Taken by the power grid
 ======= ========== =============== ==========================
-M2      0.036      1,410           M2 rails, every 0.54 um
-M4      0.048      1,057           none
-M6      0.064      793             M6 straps, 2 per 10.8 um
+M2      0.036      1,485           M2 rails, every 0.54 um
+M4      0.048      1,113           none
+M6      0.064      835             M6 straps, 2 per 10.8 um
 ======= ========== =============== ==========================
 
 About 1,000 wires cross the cut beside the multiply array, from lanes 0 and 1
-on one side and lanes 2 and 3 on the other. On M4 and M6 alone they take 54%
-of the 1,850 tracks, under the plan's 60%, and M2 takes the short wires
+on one side and lanes 2 and 3 on the other, and M2 takes the short wires
 between neighbouring cells. A global route of the placed top
 (``make sce_top-congestion``) counts the routes that cross each cut inside
 the strip:
@@ -105,15 +108,117 @@ the strip:
 ================= ========= ========= ========= ====================
 Cut               M2        M4        M6        M4 and M6 use
 ================= ========= ========= ========= ====================
-middle of LANE1   286       406       250       35%
-west of MAC       394       387       279       36%
-east of MAC       363       437       262       38%
-middle of LANE2   330       307       215       28%
+middle of LANE1   281       363       244       31%
+west of MAC       408       408       298       36%
+east of MAC       399       448       270       37%
+middle of LANE2   331       316       218       27%
 ================= ========= ========= ========= ====================
 
-The global route ends with 28 gcell edges one track over (0.0% of the die
-over capacity), all in the strip, the tightest beside the multiply array's
-east edge.
+The strip was 51.84 um high at first. With the routed partitions' abstracts
+the flow's global route then ended 410 gcell edges over the router's
+adjusted capacity (421 tracks, all within the real capacity), most of them
+on M4 and M6 in the upper half of the strip between x = 125 and 275 um.
+Five more rows of strip took that to 227 edges (229 tracks) on the same
+netlist, and the die to 222.21 um. The tightest spot is at the pins of the
+multiply array's west edge (102% of what detailed routing can fill, no gcell
+over the real capacity), and detailed routing ends without violations.
+
+Resets and ready gates
+^^^^^^^^^^^^^^^^^^^^^^
+
+The scratchpad outputs ``ld_ready`` and ``st_valid`` leave their ready
+register through an AND gate with the synchronized core reset, and only
+311 ps of the period are the top's. After global placement the core reset
+synchronizer (both flops, the inverter behind them and the test bypass), the
+two AND gates and the ports' own buffers are moved beside their pins at the
+centre of the south edge, and ``core_rst_n`` is marked ``dont_touch``, so
+that it keeps its three loads (the two AND gates and the first inverter of
+the reset tree). The control reset synchronizer is moved beside
+``axi_rst_n`` in the same way. Without this, placement left the two outputs
+75 to 80 ps short at the placement stage.
+
+The bypass of both synchronizers takes ``test_mode`` through one inverter
+at the west edge. Case analysis holds that net in every mode, so repair
+never sizes it, and its slew at the south bypass was 0.35 ns, over the
+libraries' 0.32 ns. The south bypass has an inverter of its own beside it.
+
+Top clock
+^^^^^^^^^
+
+A partition's registers see the clock at its ``clk`` pin's arrival plus its
+own insertion, which its timing view states as a minimum and a maximum clock
+tree path (143 and 169 ps for the lane, 159 and 187 ps for the multiply
+array at the slow corner). We take both midway and hold the sum to the mean
+arrival at the top's own registers of ``clk``.
+
+The tree builder hangs the five partition pins on branches of their own and
+does balance them by their views, but it left every partition 15 to 30 ps
+late against the top's registers. The lanes' pins are 100 to 180 um from the
+``clk`` pin and reach no sooner than about 110 ps (after routing 115 to
+140 ps), so the top's registers are made to wait instead. After the tree is
+built (``flow/scripts/top_cts_post.tcl``):
+
+- Delay stages (``BUFx12f``) go in front of every branch that carries the
+  top's registers and no partition, one at a time, until no partition is
+  more than 8 ps late at either corner. Two stages were needed.
+- A partition that is then more than 8 ps early gets a ``BUFx2`` in front of
+  its pin.
+- These cells are ``dont_touch``, and timing is repaired after them.
+
+A trunk of our own for the partitions, a repeater every 60 or 80 um along
+the top of the strip, was tried first and was slower: 137 to 159 ps to the
+farthest lane's pin at placement, against the tree builder's 114 ps.
+Clock wires are routed on M5 and above (``MIN_CLK_ROUTING_LAYER``), for
+which the tree is estimated, and this took 14 ps off the global route's
+insertion.
+
+After routing, with the extracted parasitics of each corner, the partitions'
+registers see the clock within 12 ps of the top's registers:
+
+========== ============ ============ ============ ============
+Partition  Pin, slow    Offset, slow Pin, fast    Offset, fast
+           (ps)         (ps)         (ps)         (ps)
+========== ============ ============ ============ ============
+u_lane0    102.8        -3.6         69.8         +1.8
+u_lane1    102.2        -4.3         69.2         +1.0
+u_mac      102.2        +11.2        60.7         +3.7
+u_lane2    115.1        +7.4         73.1         +3.9
+u_lane3    95.1         -11.2        62.3         -5.7
+========== ============ ============ ============ ============
+
+The top's registers of ``clk`` are reached at 258.6 to 271.0 ps (mean
+263.8 ps) at the slow corner, under the 320 ps limit, and the registers on
+port paths lie within 5.6 ps of the mean at the slow corner and 6.1 ps at
+the fast one. ``axi_clk`` has a tree of its own for its 69 registers.
+
+Routing
+^^^^^^^
+
+Signals are routed on M2 to M7, and M8 and M9 carry only the supply mesh.
+The stages of the top, with the stage reports' figures (setup at the slow
+corner, hold at the fast one, on placement estimates up to the tree, the
+global route after it, and extracted parasitics at the end):
+
+=================================== ========== ========== ========== ==========
+Figure                              Placed     Tree built Global     Routed
+                                                          route
+=================================== ========== ========== ========== ==========
+cells, no fill or taps              14,762     15,477     16,020     16,020
+of them buffers                     3,757      2,651      3,194      3,194
+utilization (with the partitions)   67.9%      67.9%      68.0%      68.0%
+setup WNS of ``clk`` (ps)           +14.5      +49.8      +20.6      +58.9
+setup WNS of ``axi_clk`` (ps)       +175.7     +148.1     +133.3     +157.9
+setup TNS (ps)                      0          0          0          0
+hold WNS, both clocks (ps)          -7.7       +8.0       +8.1       +7.3
+insertion of ``clk`` at slow (ps)   ideal      267 to 277 280 to 301 259 to 271
+global-route overflow                                     352 edges
+router violations                                                    0
+=================================== ========== ========== ========== ==========
+
+The global route's 352 gcell edges (362 tracks) are over the router's
+adjusted capacity only, which holds back a quarter of each layer, and none is
+over the real one. The partitions' GDS files are merged into the top's by
+the flow's stream step.
 
 Top pins
 ^^^^^^^^
@@ -137,17 +242,17 @@ centre of the south edge.
 Search lane
 -----------
 
-The lane is 70.848 x 145.26 um. K0 and K1 hold the same parent entries, F0
+The lane is 70.848 x 166.59 um. K0 and K1 hold the same parent entries, F0
 the features and F1 the pooled results. They form a 2x2 block at the north
 end, K0 and K1 on top:
 
 ====== ============================== =========== ======================
 Macro  Lower left (um)                Orientation Pins face
 ====== ============================== =========== ======================
-K0     (0.216, 102.72)                MY          east, into the channel
-K1     (53.892, 102.72)               R0          west, into the channel
-F0     (0.216, 60.72)                 MY          east, into the channel
-F1     (53.892, 60.72)                R0          west, into the channel
+K0     (0.216, 124.032)               MY          east, into the channel
+K1     (53.892, 124.032)              R0          west, into the channel
+F0     (0.216, 81.552)                MY          east, into the channel
+F1     (53.892, 81.552)               R0          west, into the channel
 ====== ============================== =========== ======================
 
 A fakeram has all its pins on its own west edge, so the west column is
@@ -155,12 +260,15 @@ mirrored and all four pin edges face the central channel. The sizes follow:
 
 - width: 2 x 16.72 (macros) + 36.98 (channel) + 2 x 0.216 (margins) = 70.848
   um, 164 x 0.432 um. The channel is the 37 um that the probe engine needs.
-- height: 2 x 42 (macros) + 59.64 (south end) + 1.08 + 0.54 (margins) =
-  145.26 um. The macros sit as high as the 0.048 um grid allows under the
-  core's top edge.
+- height: 611 rows of 0.27 um in the core, for 52% utilization (see
+  Utilization), and 1.08 + 0.54 um of margins: 166.59 um. The macros sit as
+  high as the 0.048 um grid allows under the core's top edge, with a gap of
+  0.48 um between the rows of banks, which leaves 80.47 um of rows at the
+  south end. Abutting banks left no M4 spacing for the wires to the pins at
+  the seam, and the router could not close there.
 
 The fence registers, the request inputs, the sequencer, the gather, the
-writer and the result unit share the 59.64 um south end with the ports.
+writer and the result unit share the south end with the ports.
 
 Lane pins
 ^^^^^^^^^
@@ -174,8 +282,8 @@ From west to east:
 1   ``wr_*``                                         writer
 2   ``rsp_out_*``                                    response port (F0)
 3   ``req_in_*``                                     fence compare
-4   ``clk``, ``rst_n``, test, scan, ``cfg_lane_id``,  centre of the edge
-    ``cfg_load``, ``cfg_run``, ``cfg_drain``
+4   ``clk``, ``rst_n``, scan, ``cfg_load``,          centre of the edge
+    ``cfg_run``, ``cfg_drain``
 5   ``req_out_*``                                    sequencer
 6   ``rsp_in_*``                                     gather
 7   ``cfg_split_keys``                               sequencer
@@ -222,46 +330,54 @@ probe loop keeps 157 ps at the grant and 549 ps on the read data.
 Multiply array
 --------------
 
-The multiply array is 78.192 x 149.85 um. Its two weight banks are stacked
+The multiply array is 78.192 x 155.25 um. Its two weight banks are stacked
 against the west edge from the north end, mirrored so that their pins face
 the multipliers to the east:
 
 ========= =================== =========== =====================
 Macro     Lower left (um)     Orientation Pins face
 ========= =================== =========== =====================
-bank 0    (0.216, 102.48)     MY          east
-bank 1    (0.216, 55.68)      MY          east
+bank 0    (0.216, 107.904)    MY          east
+bank 1    (0.216, 60.624)     MY          east
 ========= =================== =========== =====================
 
+The banks stand 0.48 um apart, as in the lane.
 The width is 33.25 (macros) + 44.51 (datapath beside them) + 2 x 0.216 um,
-181 x 0.432 um. The height is 149.85 um (555 rows and margins), the plan's 150.
+181 x 0.432 um. The height is 155.25 um, 569 rows in the core for 55%
+utilization and the margins.
 The pins are on the south edge on M5, from west to east: ``wr_*`` under the
-weight banks, then clock, reset, test, scan and ``cfg_*``, then ``tap_*`` and
+weight banks, then clock, reset, scan and ``cfg_*``, then ``tap_*`` and
 ``out_*`` under the datapath.
 
 Utilization
 -----------
 
-The outlines are fixed at RTL freeze so that cells, taps and macros fill 52%
-of the lane's core and 55% of the multiply array's. Until then they keep the
-plan's sizes. At freeze the core height follows from the width:
+The partition outlines are set so that cells, taps and macros fill 52% of
+the lane's core and 55% of the multiply array's, counted as sign-off counts
+its utilisation. The width of each partition is fixed by its macros and the
+channel beside them, so the core height follows from the areas placed on the
+plan's outlines:
 
   core height = (macro area + cell and tap area) / (target x core width)
 
-=============== ========== ============ ============== ========== ============================
-Level           Core (um2) Macros (um2) Cells and taps Placed     Outline at the target
-                                        placed (um2)              (same width)
-=============== ========== ============ ============== ========== ============================
-``sce_lane``    10,114.6   2,809.0      3,229.7        59.7%      70.848 x 166.6 um (52%)
-``sce_mac``     11,526.4   3,112.2      3,454.0        57.0%      78.192 x 155.3 um (55%)
-=============== ========== ============ ============== ========== ============================
+=============== ========== ============ ============== ========== =========== ====== ====================
+Level           Core width Macros (um2) Cells and taps Placed on  Core height Core   Outline
+                (um)                    placed (um2)   the plan's (um)        rows   (um)
+                                                       outline
+=============== ========== ============ ============== ========== =========== ====== ====================
+``sce_lane``    70.416     2,809.0      3,229.7        59.7%      164.92      611    70.848 x 166.59
+``sce_mac``     77.760     3,112.2      3,454.0        57.0%      153.53      569    78.192 x 155.25
+=============== ========== ============ ============== ========== =========== ====== ====================
 
-The lane holds 18,800 cells, near the plan's 18,000, but at 0.17 um2 a cell
-after the scan swap, where the plan's outline allowed 0.135. Both partitions
-place at their present density (46% and 42% of the rows), and their routing
-has not been tried yet, so the plan's sizes stand until freeze. A lane of
-166.6 um would make the top about 415 x 220 um (aspect 1.89). Lowering
-``SEARCH_CONTEXTS`` is the other way to the planned lane size.
+The core height is rounded up to whole rows of 0.27 um, and the die adds the
+1.08 um south margin and the 0.54 um north margin. The plan's outlines
+(145.26 and 149.85 um high) had been sized for 0.135 um2 a cell, where the
+lane takes 0.17 um2 a cell after the scan swap.
+
+On the new outlines the partitions place at 53.7% (lane, 19,770 cells with
+the spare cells) and 55.7% (multiply array, 19,174 cells), within the
+floorplan check's 5 points. The clock tree and hold repair add one to two
+points by the end of routing (see Routing).
 
 Power grid
 ----------
@@ -320,8 +436,8 @@ off the chains. After global placement the chains are stitched by location:
 ============== ===== =========== ===================================== ===============
 Level          Chain Clock       Ports                                 Flops placed
 ============== ===== =========== ===================================== ===============
-``sce_lane``   0, 1  ``clk``     ``scan_in[k]`` to ``scan_out[k]``      2,449 and 2,448
-``sce_mac``    0, 1  ``clk``     ``scan_in[k]`` to ``scan_out[k]``      2,584 and 2,584
+``sce_lane``   0, 1  ``clk``     ``scan_in[k]`` to ``scan_out[k]``      2,578 and 2,577
+``sce_mac``    0, 1  ``clk``     ``scan_in[k]`` to ``scan_out[k]``      2,555 and 2,554
 ``sce_top``    10    ``clk``     ``scan_in[10]`` to ``scan_out[10]``    3,239
 ``sce_top``    11    ``axi_clk`` ``scan_in[11]`` to ``scan_out[11]``    67
 ============== ===== =========== ===================================== ===============
@@ -336,6 +452,8 @@ so that it starts and ends near its ports. ASAP7's scan flops have only QN,
 so every stage inverts: a chain of N flops inverts N times. The order is
 written to ``build/<level>/reports/scan_chains.txt``. A chain never ends on a
 flop whose output is already a port, nor on a synchronizer's first stage.
+Each ``scan_out[k]`` leaves through a buffer of its own beside the chain's
+last flop, like every other port.
 
 ``scan_en`` reaches every scan flop and clock gate through a tree built right
 after the stitch: each buffer drives at most 16 loads that lie together.
@@ -351,13 +469,94 @@ them, and join the chains like every other flop.
 Clock
 -----
 
-The tree is built in a later stage. Its hooks are in place: the SRAMs' clock
-pins are taken off the clock net before the tree is built and joined to the
-leaf net of the nearest register afterwards, so that the macros are clocked
-with the registers and not on a tree of their own. Clock wires are estimated
-on M5 (``set_wire_rc -clock -layer M5``). After the tree the level's SDC is
-read again with ``clock_tree_built`` set, so that port budgets count from the
-mean clock arrival, and timing is repaired.
+The SRAMs' clock pins are taken off the clock net before the tree is built,
+so that the macros are clocked with the registers and not on a tree of their
+own. Afterwards each macro gets a buffer of its own, of the leaf size, on the
+net that feeds the leaf of its nearest register. Hung on the leaf itself,
+its 25 fF clock pin slowed the leaf's edges past sign-off's 60 ps, and only
+registers that no clock gate controls qualify, since a gated leaf once gated
+a bank's clock. Clock wires are estimated on M5 (``set_wire_rc -clock -layer
+M5``).
+
+The tree is built from SLVT buffers (``BUFx6f`` to ``BUFx16f``) with skew
+held to 25 ps. Built from the flops' LVT, the tree reached 260 to 290 ps of
+insertion at the slow corner, over the partitions' limit of 200 ps. Routed,
+the SLVT tree gives 152 to 170 ps in the lane and 169 to 186 ps in the
+multiply array.
+
+After the tree the level's SDC is read again with ``clock_tree_built`` set,
+so that port budgets count from the mean clock arrival, and setup and hold
+are repaired at both corners, with 8 ps of hold margin. The flow's copy of
+the SDC leaves ``scan_en`` free and its setup paths untimed, so that hold is
+repaired on the scan paths as well. The shift mode's setup is met by its
+10 ns period.
+
+Spare cells
+-----------
+
+The lane carries spare cells for the parity change. They are added after
+global placement, named ``spare_*``, and legalized with the rest:
+
+============ ===================== ========== ========= ==============================
+Group        Place                 XOR2x1     DFFHQNx1  Use
+============ ===================== ========== ========= ==============================
+``probe``    between K0 and K1     128        4         two 64-input check trees
+``writer``   centre of the writer  64         4         the 63-input parity generator
+============ ===================== ========== ========= ==============================
+
+Every input is tied low through a tie cell of its group, one for each 16
+inputs. The gates and the tie cells are ``dont_touch``, so that repair keeps
+them. The flops hang on the clock and are left free, because the tree
+builder stops on a ``dont_touch`` sink, so repair may change their Vt. They
+are plain flops off the scan chains, and ``SCAN_EXCLUDE`` names their two
+groups (``spare_probe_*``, ``spare_writer_*``) for the floorplan check. The
+pattern must not reach ``spare_flag``, the register behind ``stat_spare``,
+which stays on a chain.
+
+Routing
+-------
+
+The partitions route signals on M2 to M6, their top layer, so that the top's
+M7 straps and wires pass over them. The global router takes a quarter off
+every layer's capacity (the platform's setting), and after it setup and hold
+are repaired again on the routes. Detailed routing follows only once the
+global route ends without overflow and with setup met. Filler and decap
+cells then fill every row. The ASAP7 platform has no metal fill rules, so no
+metal fill is added.
+
+The final stage extracts the parasitics, reads them for the slow and the
+fast corner (``read_spef -corner``), and writes the DEF, the netlist and the
+GDS that sign-off reads. The partition abstracts are written from this
+routed layout.
+
+The routed partitions, with the stage reports' figures:
+
+============================================== =================== ===================
+Figure                                         ``sce_lane``        ``sce_mac``
+============================================== =================== ===================
+die (um)                                       70.848 x 166.59     78.192 x 155.25
+cells (of them buffers), no fill or taps       21,171 (2,744)      21,670 (3,386)
+cell area (um2)                                3,523.4             3,721.0
+utilization: placed, routed                    53.7%, 54.9%        55.7%, 57.6%
+global-route overflow (first routes, final)    349, 0 tracks       33,818, 0 tracks
+router violations                              0                   0
+setup WNS at the slow corner (ps)              +15.9               +27.5
+hold WNS at the fast corner (ps)               +7.6                +7.6
+insertion at the slow corner (ps)              152 to 170          169 to 186
+port registers' skew at the slow corner (ps)   11.1                15.4
+port registers' farthest from the mean (ps)    5.7                 10.0
+============================================== =================== ===================
+
+Sign-off reads the same layouts at +22.8 ps of setup and +8.4 ps of hold
+(lane) and +34.8 ps and +8.1 ps (multiply array), with the port registers
+within 6.8 and 9.3 ps of the mean clock arrival, clock edges of at most
+32 ps at the typical corner, and 0.71% and 0.64% of static drop against the
+partitions' 1.0%.
+
+The multiply array's first global route overflows by far at the weight
+banks' pin edges, where the 256-bit read and write buses of both banks
+meet the datapath. The router's later rounds clear it, and detailed
+routing ends clean. Both partitions route in a few minutes each.
 
 Checks
 ------

@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--synth", required=True)
+    parser.add_argument("--floorplan-def", dest="floorplan_def",
+                        help="the layout at the floorplan, from which the outline is sized")
     args = parser.parse_args()
     target = TARGETS[args.level]
     results = []
@@ -117,25 +119,33 @@ def main():
         print(f"INFO {args.level}: {args.def_file}")
 
         # UTILIZATION
+        # The outline is sized at the floorplan, from the synthesized cells with their scan
+        # flops, the taps and the macros, so the target is held there; the clock tree and
+        # timing repair add to it later, and that figure is reported beside it.
         if "utilization" in target:
-            if not layout["rows"]:
-                raise CheckError(f"{args.def_file} has no rows")
+            outline = read_def(args.floorplan_def) if args.floorplan_def else layout
+            if not outline["rows"]:
+                raise CheckError(f"{args.floorplan_def or args.def_file} has no rows")
             x_low = y_low = float("inf")
             x_high = y_high = float("-inf")
-            for site, x, y, count, height in layout["rows"]:
+            for site, x, y, count, height in outline["rows"]:
                 if site not in sites:
                     raise CheckError(f"no LEF for site {site}")
                 width, row_height = sites[site]
                 x_low, y_low = min(x_low, x), min(y_low, y)
                 x_high, y_high = max(x_high, x + count * width), max(y_high, y + height * row_height)
             core = (x_high - x_low) * (y_high - y_low)
-            used = sum(masters[master][0][0] * masters[master][0][1] for _, master, _ in layout["components"]
-                       if not re.match(r"^(FILLER|DECAP)", master))
-            utilization = 100.0 * used / core
+            def utilization_of(design):
+                used = sum(masters[master][0][0] * masters[master][0][1] for _, master, _ in design["components"]
+                           if not re.match(r"^(FILLER|DECAP)", master))
+                return used, 100.0 * used / core
+            used, utilization = utilization_of(outline)
             goal = target["utilization"]
             verdict(abs(utilization - goal) <= UTILIZATION_TOLERANCE, "utilization",
-                    f"{utilization:.1f}% ({used:.1f} of {core:.1f} um2), target {goal:.0f}% +/- "
+                    f"{utilization:.1f}% ({used:.1f} of {core:.1f} um2) at the floorplan, target {goal:.0f}% +/- "
                     f"{UTILIZATION_TOLERANCE:.0f}")
+            if outline is not layout:
+                print(f"INFO {args.level} utilization of {args.def_file}: {utilization_of(layout)[1]:.1f}%")
 
         # OUTLINE AND CHANNELS
         if "aspect" in target:

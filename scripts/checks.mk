@@ -94,7 +94,8 @@ define CHECK_LAYOUT_RULES
 check-layout-$(1):
 	@python3 scripts/check_layout.py --level $(1) --def $(call check_def,$(1)) \
 	  $(addprefix --lef ,$(filter-out $(CHECK_TECH_LEF),$(CHECK_LEFS_$(1)))) \
-	  --limits signoff/$(1).limits.toml --synth build/synth/$(1)/synth.v
+	  --limits signoff/$(1).limits.toml --synth build/synth/$(1)/synth.v \
+	  $(if $(filter-out sce_top,$(1)),--floorplan-def build/$(1)/2_floorplan.def)
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call CHECK_LAYOUT_RULES,$(level))))
 

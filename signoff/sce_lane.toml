@@ -2,9 +2,9 @@ include = "signoff/sce_lane.limits.toml"
 design = "designs/sce_lane.json"
 
 [files]
-synth = "build/synth/sce_lane/synth.v"
-def = "build/sce_lane/final/6_final.def"
-gds = "build/sce_lane/final/6_final.gds"
+synth = "build/sce_lane/1_2_yosys.v"
+def = "build/sce_lane/6_final.def"
+gds = "build/sce_lane/6_final.gds"
 
 [[mode]]
 name = "func"

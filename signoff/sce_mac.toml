@@ -2,9 +2,9 @@ include = "signoff/sce_mac.limits.toml"
 design = "designs/sce_mac.json"
 
 [files]
-synth = "build/synth/sce_mac/synth.v"
-def = "build/sce_mac/final/6_final.def"
-gds = "build/sce_mac/final/6_final.gds"
+synth = "build/sce_mac/1_2_yosys.v"
+def = "build/sce_mac/6_final.def"
+gds = "build/sce_mac/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[15]", "out_data[23]", "out_data[31]", "out_data[39]", "out_data[47]", "out_data[55]", "out_data[63]", "out_data[7]"]
+reason = "each channel of a result is at least 0 after ReLU and at most 127, so its sign bit is always 0"

@@ -33,11 +33,13 @@ set height [expr { [$master getHeight] / double($dbu) }]
 
 # The macros' M4 pins stay on the M4 tracks when each lower edge is on a
 # multiple of 0.048 um. The east column stands on the site grid of the rows.
+# Abutting rows of banks leave no M4 spacing for a wire to the pins at the
+# seam, so MACRO_STACK_GAP stands between them.
 set site [expr { 0.054 }]
 set west $core_left
 set east [expr { $core_left + floor(($core_right - $core_left - $width) / $site) * $site }]
 set north [expr { floor(($core_top - $height) / 0.048) * 0.048 }]
-set south [expr { $north - $height }]
+set south [expr { $north - $height - $::env(MACRO_STACK_GAP) }]
 lassign $::env(LANE_BANK_ROWS) upper lower
 
 place_macro -macro_name [[dict get $banks ${upper}0] getName] -location [list $west $north] -orientation MY -exact

@@ -26,4 +26,7 @@ foreach {bank pattern} $::env(MACRO_GROUPS) {
   set y [expr { floor(($y - $height) / 0.048) * 0.048 }]
   place_macro -macro_name [$macro getName] -location [list $core_left $y] -orientation MY -exact
   $macro setPlacementStatus FIRM
+
+  # abutting banks leave no M4 spacing for a wire to the pins at the seam
+  set y [expr { $y - $::env(MACRO_STACK_GAP) }]
 }

@@ -232,8 +232,18 @@ dict for {clock indices} $chains_of {
       puts $listing "$index $stage [$inst getName]"
       incr stage
     }
+
+    # scan_out leaves through a buffer of its own, like every other port
     set old [$scan_out getNet]
-    $scan_out connect $previous
+    set last [lindex $chain end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_out_net_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    $scan_out disconnect
+    $scan_out connect $port_net
     remove_unloaded_driver $old
 
     puts $report [format "%-6s %-10s %7d  %s ... %s" $index $clock $stage \

@@ -1,13 +1,15 @@
 # PARTITION ABSTRACT
-# One corner per session. The SDC is the level's own less set_driving_cell,
-# since the timing model would count the driver into every arc.
+# One corner per session, from the routed partition and its extracted
+# parasitics. The SDC is the flow's less set_driving_cell, since the timing
+# model would count the driver into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 set folder $::env(RESULTS_DIR)/abstract
+set ::clock_tree_built 1
 read_sdc $folder/$::env(DESIGN_NAME).sdc
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The top's own tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
