@@ -65,3 +65,25 @@ something are beside this file.
      - -
      - 65.9%
      - ``trial-placement.rst``
+   * - partitions-route
+     - 418d900
+     - sce_lane
+     - sign-off
+     - +22.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 52.1% (54.9% routed)
+     - ``partitions-route.rst``
+   * - partitions-route
+     - 418d900
+     - sce_mac
+     - sign-off
+     - +34.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 54.8% (57.6% routed)
+     - ``partitions-route.rst``
