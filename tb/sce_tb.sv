@@ -1152,10 +1152,15 @@ module sce_tb;
     $display("core reset released in cycle %0d", cycle);
   endtask
 
+  // Delays from the last voxel of each pulsed tile to its one-cycle reset
+  localparam int PULSES = 6;
+  localparam int PULSE_DELAY [PULSES] = '{40, 150, 700, 400, 1500, 2500};
+
   task automatic test_core_reset();
     logic [31:0] data;
     int loading;
     int draining;
+    int computing;
     axi_write(ADDRESS_CTRL, ENABLE | IRQ_DONE);
     play_segment();
 
@@ -1192,6 +1197,21 @@ module sce_tb;
       @(negedge clk);
     while (st_valid !== 1'b1);
     pulse_core_reset(8);
+
+    // one-cycle resets while the lanes search, each counted from the pulsed tile's last voxel
+    for (int pulse = 0; pulse < PULSES; pulse++) begin
+      computing = find_header(0, 8'h01, 4 + 2 * pulse);
+      wait_loaded(computing + int'(load_entries[computing][10:0]), 40000);
+      wait_cycles(PULSE_DELAY[pulse]);
+      if (result_in_tile != 0 || store_tag(store_pointer) != TAG_BEAT)
+        fail($sformatf("the tile at load entry %0d was no longer computing at its one-cycle reset", computing));
+      // Assertions that look two cycles back would take the traffic from before so short a
+      // reset for the cycles after it, so they are off until it has passed.
+      $assertoff;
+      pulse_core_reset(1);
+      wait_cycles(6);
+      $asserton;
+    end
     wait_segment_stored(40000);
     check_stream_end();
     poll_register(ADDRESS_STATUS, DONE, STATUS_BITS, "after the last tile");

@@ -168,6 +168,41 @@ def contention_tile(rng, owner, share, patch=0, columns=25, rows=24, above="far"
     return make_tile(below + owned + upper, rng, lambda point: halo_anchor and point == anchor, bank)
 
 
+def single_center_tile(rng, level, first, second, width, height, bank=0):
+    """Plane z = level (even) in which each parent holds exactly one center, at its low x and y,
+    and halo voxels elsewhere, so a pooled result is that center's output alone."""
+    points = plane_points(2, level, first, second, width, height)
+    return make_tile(points, rng, lambda point: point[0] % 2 == 1 or point[1] % 2 == 1, bank)
+
+
+def solid_tile(rng, origin, size, bank=0):
+    """Solid cube with a halo shell, so every center finds all 27 neighbors."""
+    low = origin
+    high = [c + size for c in origin]
+
+    def halo(point):
+        return any(c in (l, h - 1) for c, l, h in zip(point, low, high))
+
+    return make_tile(box_points(low, high), rng, halo, bank)
+
+
+def walk_tile(rng, origin, run=90, bank=0):
+    """Each lane's share is a parent with one center, a run of parents that hold one halo voxel
+    each, a second such center and another run, so a center's responses are all back while the
+    entry walk still looks for the next center or for the end of the lane."""
+    parent = model.parent_of(model.morton(*origin))
+    voxels = []
+    for lane in range(model.LANES):
+        for part in range(2):
+            for octant in range(8):
+                voxels.append(model.Voxel((parent << 3) | octant, random_feature(rng), octant != 0))
+            parent += 1
+            for _ in range(run):
+                voxels.append(model.Voxel((parent << 3) | rng.randrange(8), random_feature(rng), True))
+                parent += 1
+    return model.Tile(voxels, bank)
+
+
 # STREAM OF ONE RUN
 class Case:
 
@@ -323,6 +358,10 @@ def swap(folder):
     case.write(folder)
 
 
+# tiles stopped by one-cycle resets: a solid cube, a plane, or an entry of CONTENTION_SHAPES
+PULSE_SHAPES = ["solid", 0, "solid", 1, "plane", "solid"]
+
+
 def core_reset(folder):
     case = Case("core_reset", 41)
     rng = case.rng
@@ -337,6 +376,28 @@ def core_reset(folder):
     case.core_reset()
     case.weights(random_weights(rng), 1)
     case.tile(planar_tile(rng, 1, 15, 300, 300, 16, 16, bank=1), "after both resets")
+
+    # A one-cycle reset stops each pulse tile while its lanes search, and the next segment's
+    # tile of single-center parents shows any search, response or pair that outlived it.
+    for index, shape in enumerate(PULSE_SHAPES):
+        bank = (index + 1) % 2
+        if index > 0:
+            case.segment()
+            case.core_reset()
+            case.weights(random_weights(rng, lift=1.0), bank)
+            case.tile(single_center_tile(rng, 2 * index, 40, 40, 16, 16, bank), "single centers")
+        if shape == "solid":
+            pulsed = solid_tile(rng, (100 + 10 * index, 500, 60), 6, bank)
+        elif shape == "plane":
+            pulsed = planar_tile(rng, 2, 70 + index, 600, 600, 24, 24, bank=bank)
+        else:
+            owner, share, patch, columns, rows, above, halo_anchor = CONTENTION_SHAPES[shape]
+            pulsed = contention_tile(rng, owner, share, patch, columns, rows, above, halo_anchor, bank)
+        case.tile(pulsed, "one-cycle reset while it computes")
+    case.segment()
+    case.core_reset()
+    case.weights(random_weights(rng, lift=1.0), 0)
+    case.tile(single_center_tile(rng, 100, 40, 40, 16, 16), "single centers after the last reset")
     case.write(folder)
 
 
@@ -442,6 +503,7 @@ def sequence(folder):
     case.weights(random_weights(rng, neighbors=2, lift=1.0), 1)
     case.tile(fence_tile(rng, (200, 300, 400), bank=1), "1,024 parents, every fence of every lane")
     case.tile(make_tile([(201, 301, 401)], rng, bank=1), "one voxel")
+    case.tile(walk_tile(rng, (600, 200, 300), bank=1), "centers between runs of halo-only parents")
     case.write(folder)
 
 
