@@ -21,6 +21,9 @@ LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 LAYOUT_CTS_ARGS ?= -repair_clock_nets -max_skew 25 \
 	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
+# laypnr's own repair settings for the top, sourced after its global placement
+LAYOUT_TOP_PLACE_HOOK ?= tools/hooks/top_place.tcl
+
 layout_dir     = $(LAYOUT_BUILD)/$(1)
 layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),build/synth/$(1)/synth.v)
 layout_sdc     = $(or $(LAYOUT_SDC_$(1)),constraints/$(1)_func.sdc)
@@ -42,6 +45,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(call layout_dir,$(1))) RESULTS_DIR=$(abspath $(call layout_dir,$(1))) \
 	LOG_DIR=$(abspath $(call layout_dir,$(1)))/logs REPORTS_DIR=$(abspath $(call layout_dir,$(1)))/reports \
 	OBJECTS_DIR=$(abspath $(call layout_dir,$(1)))/objects \
+	LAYOUT_TOP_PLACE_HOOK=$(abspath $(LAYOUT_TOP_PLACE_HOOK)) \
 	$(2)
 
 # One script of our own in the flow's environment: level $(1), script $(2), log $(3)
@@ -67,6 +71,7 @@ layout_defs = for stage in $(2); do \
 # results were built from.
 LAYOUT_SETTINGS_synth = vt=$(LAYOUT_VT) dont_use=$(LAYOUT_DONT_USE) threads=$(LAYOUT_THREADS) sdc=$(LAYOUT_SDC_EDIT)
 LAYOUT_SETTINGS_cts   = $(LAYOUT_CTS_ARGS)
+LAYOUT_SETTINGS_place_sce_top = $(shell sha256sum $(LAYOUT_TOP_PLACE_HOOK))
 
 # Sections of config.mk by stage, split by '|'; lines above the first
 # heading go with LIBRARIES
@@ -96,7 +101,7 @@ $(call layout_stamp,$(1),$(2)).inputs: $(if $(3),$(call layout_stamp,$(1),$(3)).
 	@mkdir -p $$(@D)
 	@{ cat $(if $(3),$(call layout_stamp,$(1),$(3)).done) $(4) /dev/null; \
 	  $$(call layout_section,flow/$(1)/config.mk,$(LAYOUT_SECTIONS_$(2))); \
-	  echo '$$(LAYOUT_SETTINGS_$(2))'; } | sha256sum | cut -d' ' -f1 > $$@.new
+	  echo '$$(LAYOUT_SETTINGS_$(2))$$(if $$(LAYOUT_SETTINGS_$(2)_$(1)), $$(LAYOUT_SETTINGS_$(2)_$(1)))'; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call layout_stamp,$(1),$(2)).done: $(call layout_stamp,$(1),$(2)).inputs
