@@ -47,18 +47,19 @@ set_output_delay {*}$core -max 578 $store_outputs
 set_output_delay {*}$core -min 0 $store_outputs
 
 # TEST PORTS
+# Static in this mode (the tester drives them only in shift, at 10 ns), so 10% of the period outside
 set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set_input_delay {*}$core -max 444 $test_inputs
+set_input_delay {*}$core -max 89 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_input_delay {*}$control -max 889 [get_ports {scan_in[11]}]
+set_input_delay {*}$control -max 178 [get_ports {scan_in[11]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[11]}]
 
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_output_delay {*}$core -max 444 $test_outputs
+set_output_delay {*}$core -max 89 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
-set_output_delay {*}$control -max 889 [get_ports {scan_out[11]}]
+set_output_delay {*}$control -max 178 [get_ports {scan_out[11]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[11]}]
 
 # RESETS

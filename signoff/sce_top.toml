@@ -3,9 +3,9 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/synth/sce_top/synth.v"
-def = "build/sce_top/final/6_final.def"
-gds = "build/sce_top/final/6_final.gds"
+synth = "build/sce_top/1_2_yosys.v"
+def = "build/sce_top/6_final.def"
+gds = "build/sce_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,11 +16,12 @@ name = "shift"
 sdc = ["constraints/sce_top_shift.sdc"]
 
 # PORT BUDGETS
+# Scan and test pins are static in the functional mode: the tester drives them only in shift, timed at 10 ns
 [[timing.port]]
 name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = "*"
@@ -35,15 +36,15 @@ load_ff = 10
 
 [[macro]]
 name = "sce_lane"
-lef = "build/sce_lane/final/sce_lane.lef"
-gds = "build/sce_lane/final/6_final.gds"
-lib = { slow = "build/sce_lane/final/sce_lane_slow.lib", typical = "build/sce_lane/final/sce_lane_typical.lib", fast = "build/sce_lane/final/sce_lane_fast.lib" }
+lef = "build/sce_lane/abstract/sce_lane.lef"
+gds = "build/sce_lane/6_final.gds"
+lib = { slow = "build/sce_lane/abstract/sce_lane_slow.lib", typical = "build/sce_lane/abstract/sce_lane_typical.lib", fast = "build/sce_lane/abstract/sce_lane_fast.lib" }
 
 [[macro]]
 name = "sce_mac"
-lef = "build/sce_mac/final/sce_mac.lef"
-gds = "build/sce_mac/final/6_final.gds"
-lib = { slow = "build/sce_mac/final/sce_mac_slow.lib", typical = "build/sce_mac/final/sce_mac_typical.lib", fast = "build/sce_mac/final/sce_mac_fast.lib" }
+lef = "build/sce_mac/abstract/sce_mac.lef"
+gds = "build/sce_mac/6_final.gds"
+lib = { slow = "build/sce_mac/abstract/sce_mac_slow.lib", typical = "build/sce_mac/abstract/sce_mac_typical.lib", fast = "build/sce_mac/abstract/sce_mac_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -70,3 +71,241 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each clocked into a two-stage synchronizer of its own domain"
+
+# Flip-chip bump feed points on the M9 straps, written by make sce_top-bumps
+[power]
+sources.VDD = [
+  ["M9", 8.680, 3.738],
+  ["M9", 8.680, 9.071],
+  ["M9", 8.680, 14.404],
+  ["M9", 8.680, 53.738],
+  ["M9", 8.680, 59.071],
+  ["M9", 8.680, 64.404],
+  ["M9", 8.680, 103.738],
+  ["M9", 8.680, 109.071],
+  ["M9", 8.680, 114.404],
+  ["M9", 8.680, 153.738],
+  ["M9", 8.680, 159.071],
+  ["M9", 8.680, 164.404],
+  ["M9", 8.680, 203.738],
+  ["M9", 8.680, 209.071],
+  ["M9", 8.680, 214.404],
+  ["M9", 58.680, 3.738],
+  ["M9", 58.680, 9.071],
+  ["M9", 58.680, 14.404],
+  ["M9", 58.680, 53.738],
+  ["M9", 58.680, 59.071],
+  ["M9", 58.680, 64.404],
+  ["M9", 58.680, 103.738],
+  ["M9", 58.680, 109.071],
+  ["M9", 58.680, 114.404],
+  ["M9", 58.680, 153.738],
+  ["M9", 58.680, 159.071],
+  ["M9", 58.680, 164.404],
+  ["M9", 58.680, 203.738],
+  ["M9", 58.680, 209.071],
+  ["M9", 58.680, 214.404],
+  ["M9", 108.680, 3.738],
+  ["M9", 108.680, 9.071],
+  ["M9", 108.680, 14.404],
+  ["M9", 108.680, 53.738],
+  ["M9", 108.680, 59.071],
+  ["M9", 108.680, 64.404],
+  ["M9", 108.680, 103.738],
+  ["M9", 108.680, 109.071],
+  ["M9", 108.680, 114.404],
+  ["M9", 108.680, 153.738],
+  ["M9", 108.680, 159.071],
+  ["M9", 108.680, 164.404],
+  ["M9", 108.680, 203.738],
+  ["M9", 108.680, 209.071],
+  ["M9", 108.680, 214.404],
+  ["M9", 158.680, 3.738],
+  ["M9", 158.680, 9.071],
+  ["M9", 158.680, 14.404],
+  ["M9", 158.680, 53.738],
+  ["M9", 158.680, 59.071],
+  ["M9", 158.680, 64.404],
+  ["M9", 158.680, 103.738],
+  ["M9", 158.680, 109.071],
+  ["M9", 158.680, 114.404],
+  ["M9", 158.680, 153.738],
+  ["M9", 158.680, 159.071],
+  ["M9", 158.680, 164.404],
+  ["M9", 158.680, 203.738],
+  ["M9", 158.680, 209.071],
+  ["M9", 158.680, 214.404],
+  ["M9", 208.680, 3.738],
+  ["M9", 208.680, 9.071],
+  ["M9", 208.680, 14.404],
+  ["M9", 208.680, 53.738],
+  ["M9", 208.680, 59.071],
+  ["M9", 208.680, 64.404],
+  ["M9", 208.680, 103.738],
+  ["M9", 208.680, 109.071],
+  ["M9", 208.680, 114.404],
+  ["M9", 208.680, 153.738],
+  ["M9", 208.680, 159.071],
+  ["M9", 208.680, 164.404],
+  ["M9", 208.680, 203.738],
+  ["M9", 208.680, 209.071],
+  ["M9", 208.680, 214.404],
+  ["M9", 258.680, 3.738],
+  ["M9", 258.680, 9.071],
+  ["M9", 258.680, 14.404],
+  ["M9", 258.680, 53.738],
+  ["M9", 258.680, 59.071],
+  ["M9", 258.680, 64.404],
+  ["M9", 258.680, 103.738],
+  ["M9", 258.680, 109.071],
+  ["M9", 258.680, 114.404],
+  ["M9", 258.680, 153.738],
+  ["M9", 258.680, 159.071],
+  ["M9", 258.680, 164.404],
+  ["M9", 258.680, 203.738],
+  ["M9", 258.680, 209.071],
+  ["M9", 258.680, 214.404],
+  ["M9", 308.680, 3.738],
+  ["M9", 308.680, 9.071],
+  ["M9", 308.680, 14.404],
+  ["M9", 308.680, 53.738],
+  ["M9", 308.680, 59.071],
+  ["M9", 308.680, 64.404],
+  ["M9", 308.680, 103.738],
+  ["M9", 308.680, 109.071],
+  ["M9", 308.680, 114.404],
+  ["M9", 308.680, 153.738],
+  ["M9", 308.680, 159.071],
+  ["M9", 308.680, 164.404],
+  ["M9", 308.680, 203.738],
+  ["M9", 308.680, 209.071],
+  ["M9", 308.680, 214.404],
+  ["M9", 358.680, 3.738],
+  ["M9", 358.680, 9.071],
+  ["M9", 358.680, 14.404],
+  ["M9", 358.680, 53.738],
+  ["M9", 358.680, 59.071],
+  ["M9", 358.680, 64.404],
+  ["M9", 358.680, 103.738],
+  ["M9", 358.680, 109.071],
+  ["M9", 358.680, 114.404],
+  ["M9", 358.680, 153.738],
+  ["M9", 358.680, 159.071],
+  ["M9", 358.680, 164.404],
+  ["M9", 358.680, 203.738],
+  ["M9", 358.680, 209.071],
+  ["M9", 358.680, 214.404],
+  ["M9", 408.680, 3.738],
+  ["M9", 408.680, 9.071],
+  ["M9", 408.680, 14.404],
+  ["M9", 408.680, 53.738],
+  ["M9", 408.680, 59.071],
+  ["M9", 408.680, 64.404],
+  ["M9", 408.680, 103.738],
+  ["M9", 408.680, 109.071],
+  ["M9", 408.680, 114.404],
+  ["M9", 408.680, 153.738],
+  ["M9", 408.680, 159.071],
+  ["M9", 408.680, 164.404],
+  ["M9", 408.680, 203.738],
+  ["M9", 408.680, 209.071],
+  ["M9", 408.680, 214.404],
+]
+sources.VSS = [
+  ["M9", 31.080, 28.738],
+  ["M9", 31.080, 34.071],
+  ["M9", 31.080, 39.404],
+  ["M9", 31.080, 78.738],
+  ["M9", 31.080, 84.071],
+  ["M9", 31.080, 89.404],
+  ["M9", 31.080, 128.738],
+  ["M9", 31.080, 134.071],
+  ["M9", 31.080, 139.404],
+  ["M9", 31.080, 178.738],
+  ["M9", 31.080, 184.071],
+  ["M9", 31.080, 189.404],
+  ["M9", 81.080, 28.738],
+  ["M9", 81.080, 34.071],
+  ["M9", 81.080, 39.404],
+  ["M9", 81.080, 78.738],
+  ["M9", 81.080, 84.071],
+  ["M9", 81.080, 89.404],
+  ["M9", 81.080, 128.738],
+  ["M9", 81.080, 134.071],
+  ["M9", 81.080, 139.404],
+  ["M9", 81.080, 178.738],
+  ["M9", 81.080, 184.071],
+  ["M9", 81.080, 189.404],
+  ["M9", 131.080, 28.738],
+  ["M9", 131.080, 34.071],
+  ["M9", 131.080, 39.404],
+  ["M9", 131.080, 78.738],
+  ["M9", 131.080, 84.071],
+  ["M9", 131.080, 89.404],
+  ["M9", 131.080, 128.738],
+  ["M9", 131.080, 134.071],
+  ["M9", 131.080, 139.404],
+  ["M9", 131.080, 178.738],
+  ["M9", 131.080, 184.071],
+  ["M9", 131.080, 189.404],
+  ["M9", 181.080, 28.738],
+  ["M9", 181.080, 34.071],
+  ["M9", 181.080, 39.404],
+  ["M9", 181.080, 78.738],
+  ["M9", 181.080, 84.071],
+  ["M9", 181.080, 89.404],
+  ["M9", 181.080, 128.738],
+  ["M9", 181.080, 134.071],
+  ["M9", 181.080, 139.404],
+  ["M9", 181.080, 178.738],
+  ["M9", 181.080, 184.071],
+  ["M9", 181.080, 189.404],
+  ["M9", 231.080, 28.738],
+  ["M9", 231.080, 34.071],
+  ["M9", 231.080, 39.404],
+  ["M9", 231.080, 78.738],
+  ["M9", 231.080, 84.071],
+  ["M9", 231.080, 89.404],
+  ["M9", 231.080, 128.738],
+  ["M9", 231.080, 134.071],
+  ["M9", 231.080, 139.404],
+  ["M9", 231.080, 178.738],
+  ["M9", 231.080, 184.071],
+  ["M9", 231.080, 189.404],
+  ["M9", 281.080, 28.738],
+  ["M9", 281.080, 34.071],
+  ["M9", 281.080, 39.404],
+  ["M9", 281.080, 78.738],
+  ["M9", 281.080, 84.071],
+  ["M9", 281.080, 89.404],
+  ["M9", 281.080, 128.738],
+  ["M9", 281.080, 134.071],
+  ["M9", 281.080, 139.404],
+  ["M9", 281.080, 178.738],
+  ["M9", 281.080, 184.071],
+  ["M9", 281.080, 189.404],
+  ["M9", 331.080, 28.738],
+  ["M9", 331.080, 34.071],
+  ["M9", 331.080, 39.404],
+  ["M9", 331.080, 78.738],
+  ["M9", 331.080, 84.071],
+  ["M9", 331.080, 89.404],
+  ["M9", 331.080, 128.738],
+  ["M9", 331.080, 134.071],
+  ["M9", 331.080, 139.404],
+  ["M9", 331.080, 178.738],
+  ["M9", 331.080, 184.071],
+  ["M9", 331.080, 189.404],
+  ["M9", 381.080, 28.738],
+  ["M9", 381.080, 34.071],
+  ["M9", 381.080, 39.404],
+  ["M9", 381.080, 78.738],
+  ["M9", 381.080, 84.071],
+  ["M9", 381.080, 89.404],
+  ["M9", 381.080, 128.738],
+  ["M9", 381.080, 134.071],
+  ["M9", 381.080, 139.404],
+  ["M9", 381.080, 178.738],
+  ["M9", 381.080, 184.071],
+  ["M9", 381.080, 189.404],
+]
