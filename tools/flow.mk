@@ -192,8 +192,9 @@ layout_recipe_abstract = { mkdir -p $(call layout_dir,$(1))/abstract && \
 	  ABSTRACT_CORNER=$$1 $(call layout_run,$(1),flow/scripts/write_abstract.tcl,abstract_$$1) CORNER=$$2 CORNERS= || exit 1; \
 	done; }
 
-$(foreach block,$(LAYOUT_BLOCKS),$(eval $(call LAYOUT_STAGE,$(block),abstract,final,flow/scripts/write_abstract.tcl)))
-$(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_abstract,$(block)): $(call layout_stamp,$(block),abstract).done))
+# The top gets the same views, for chip integration
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_STAGE,$(level),abstract,final,flow/scripts/write_abstract.tcl)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_abstract,$(level)): $(call layout_stamp,$(level),abstract).done))
 
 # The top takes the partitions as their routed abstracts
 LAYOUT_SYNTH_INPUTS_sce_top := $(foreach block,$(LAYOUT_BLOCKS),$(call layout_abstract,$(block)))
@@ -209,9 +210,10 @@ $(call layout_dir,sce_top)/reports/congestion.rpt: $(call layout_stamp,sce_top,p
 $(call layout_dir,sce_top)/reports/power_sources.toml: $(call layout_stamp,sce_top,floorplan).done flow/scripts/top_bumps.tcl
 	$(call layout_run,sce_top,flow/scripts/top_bumps.tcl,top_bumps)
 
-.PHONY: sce_top-congestion sce_top-bumps layout-place layout-route layout-reports
+.PHONY: sce_top-congestion sce_top-bumps layout-place layout-route layout-final layout-reports
 sce_top-congestion: $(call layout_dir,sce_top)/reports/congestion.rpt
 sce_top-bumps: $(call layout_dir,sce_top)/reports/power_sources.toml
 layout-place: $(foreach level,$(LAYOUT_LEVELS),$(level)-place)
 layout-route: $(foreach block,$(LAYOUT_BLOCKS),$(block)-final $(block)-abstract)
+layout-final: layout-route sce_top-final sce_top-abstract
 layout-reports: $(foreach level,$(LAYOUT_LEVELS),$(level)-report $(level)-image) sce_top-congestion
