@@ -71,6 +71,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call CHECK_SCAN_RULES,$(level))))
 # The check's own test: a netlist whose chain 1 cannot shift must fail on chain 1 alone
 .PHONY: check-scan-selftest
 check-scan-selftest:
+	@mkdir -p $(CHECK_BUILD)/scan
 	@python3 scripts/scan_shift.py --level scan_selftest --netlist tests/cases/scan_selftest.v \
 	  --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/scan/selftest > $(CHECK_BUILD)/scan/selftest.log 2>&1; \
 	code=$$?; cat $(CHECK_BUILD)/scan/selftest.log; \
