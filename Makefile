@@ -31,10 +31,33 @@ early: synth
 	done; \
 	test $$failed -eq 0
 
-# Every level from its netlist through layout, then the whole sign-off, blocks before the top
-signoff: synth layout-place
+# Every level from a clean checkout to GDS and its hand-off views, then the
+# whole sign-off of each level, one run at a time (the top needs most of the
+# memory), and the project's own checks. SIGNOFF_CONFIGS_EXTRA adds the
+# late change's configurations.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_CONFIGS  = $(LEVELS) $(SIGNOFF_CONFIGS_EXTRA)
+
+signoff: synth layout-final handoff
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory checks || failed=1; \
 	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# Per level: GDS, abstract LEF, Liberty at each corner, netlist, parasitics
+# and the constraints of both modes
+HANDOFF ?= build/handoff
+
+.PHONY: handoff
+handoff: layout-final
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef $(HANDOFF)/$$level/ || exit 1; \
+	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_slow.lib \
+	    build/$$level/abstract/$${level}_typical.lib build/$$level/abstract/$${level}_fast.lib $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  echo "$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
+	done
