@@ -1,0 +1,41 @@
+name,figure,value
+sce_lane,bench_cycles_per_voxel,20.66
+sce_lane,cell_area_um2,3523.39
+sce_lane,core_area_um2,11616.5
+sce_lane,die_area_um2,11802.6
+sce_lane,excepted_endpoints,0
+sce_lane,exceptions,2
+sce_lane,hold_slack_ns,0.008361
+sce_lane,period_ns,0.889
+sce_lane,power_mw,28.9804
+sce_lane,setup_slack_ns,0.022788
+sce_lane,synth_cells,17857
+sce_lane,timed_endpoints,21802
+sce_lane,wire_length_um,143436
+sce_mac,bench_cycles_per_voxel,20.66
+sce_mac,cell_area_um2,3721.03
+sce_mac,core_area_um2,11946.3
+sce_mac,die_area_um2,12139.3
+sce_mac,excepted_endpoints,0
+sce_mac,exceptions,2
+sce_mac,hold_slack_ns,0.008063
+sce_mac,period_ns,0.889
+sce_mac,power_mw,24.7305
+sce_mac,setup_slack_ns,0.034786
+sce_mac,synth_cells,18001
+sce_mac,timed_endpoints,21674
+sce_mac,wire_length_um,170931
+sce_top,bench_cycles_per_voxel,20.66
+sce_top,cell_area_um2,2400.82
+sce_top,core_area_um2,22078.6
+sce_top,die_area_um2,92250.9
+sce_top,excepted_endpoints,1291
+sce_top,exceptions,9
+sce_top,hold_slack_ns,0.007187
+sce_top,max_delays_ns,5.444
+sce_top,period_ns,0.889
+sce_top,power_mw,148.536
+sce_top,setup_slack_ns,0.063282
+sce_top,synth_cells,11007
+sce_top,timed_endpoints,16251
+sce_top,wire_length_um,382883
