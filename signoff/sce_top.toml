@@ -72,6 +72,21 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each clocked into a two-stage synchronizer of its own domain"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every access is answered OKAY, since every address of the register map decodes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies in these data bits, so they and the strobes of the two upper bytes are ignored"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mac.out_data[7]", "u_mac.out_data[15]", "u_mac.out_data[23]", "u_mac.out_data[31]", "u_mac.out_data[39]", "u_mac.out_data[47]", "u_mac.out_data[55]", "u_mac.out_data[63]"]
+reason = "each channel's sign bit is 0 after ReLU, so the array's timing view gives these outputs no arc from the clock"
+
 # Flip-chip bump feed points on the M9 straps, written by make sce_top-bumps
 [power]
 sources.VDD = [
