@@ -392,6 +392,16 @@ Top
 - The four reset-synchronizer flops (``u_core_reset.u_sync.*``,
   ``u_control_reset.u_sync.*``) stay off the scan chains.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c7064db``. We fixed the partition outlines from it: the
+lane at 70.848 x 166.59 um (52% utilization at the floorplan) and the multiply array at
+78.192 x 155.25 um (55%). The top's die follows from the row of five partitions, the
+channels and the strip: 415.152 x 222.21 um, or 92,246 um2. A later RTL change needs
+a reason from a report, a review or a failing test, and the late change below is taken
+as an ECO on the routed lane.
+
 Late change, provided at freeze
 -------------------------------
 

@@ -87,3 +87,36 @@ something are beside this file.
      - 0
      - 54.8% (57.6% routed)
      - ``partitions-route.rst``
+   * - signoff-frozen
+     - 259e60c
+     - sce_lane
+     - whole sign-off, PASS
+     - +22.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 52.1% (54.9% routed)
+     - ``signoff-frozen.rst``
+   * - signoff-frozen
+     - 259e60c
+     - sce_mac
+     - whole sign-off, PASS
+     - +34.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 54.8% (57.6% routed)
+     - ``signoff-frozen.rst``
+   * - signoff-frozen
+     - 259e60c
+     - sce_top
+     - whole sign-off, FAIL (crossings, IR)
+     - +63.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 68.0% of the strip
+     - ``signoff-frozen.rst``
