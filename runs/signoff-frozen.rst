@@ -59,3 +59,13 @@ Not run
 No rerun of the whole top sign-off followed the configuration change, because a run
 takes about 75 minutes here (DRC 60 of them). The lane and array runs were made
 before the latest testbench commits.
+
+Weaknesses
+----------
+
+Mutants that the bench does not kill, from the runs' notes, still need better tests:
+``lane_port.sv`` line 23 (``!out_valid`` stuck, in the gather's tap ``port_free``),
+``lane_gather.sv`` line 85 (``center_active[oldest]`` stuck at 1) and ``lane_probe.sv``
+line 211 (a stored search bit of context 18 inverted) in the lane's run, and
+``lane_probe.sv`` lines 623 and 624 (a context's hit flag and park condition) in the
+top's run.
