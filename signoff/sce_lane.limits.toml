@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 70.848 x 166.59 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 11802.0
+max = 11803.5

@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 78.192 x 155.25 um, 55% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12138.5
+max = 12140.0

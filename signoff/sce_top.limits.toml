@@ -42,3 +42,9 @@ output_ns = [0.0, 0.578]
 [[goal]]
 figure = "bench_cycles_per_voxel"
 max = 24
+
+# Die fixed at RTL freeze from the partition outlines: 415.152 x 222.21 um
+[[goal]]
+figure = "die_area_um2"
+min = 92250.0
+max = 92252.0
