@@ -70,8 +70,3 @@ set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 set_max_delay 444 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # An asynchronous input has no hold check.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
-# With test_mode at 0 the synchronizers' bypass is closed and each pin reaches its
-# first stage alone. The bypass mux is built free of glitches, and its redundant term
-# keeps an arc from the pin that case analysis does not cut.
-set bypass [get_pins -of_objects [get_nets {core_rst_n control_rst_n}] -filter "direction == output"]
-set_false_path -setup -from [get_ports {rst_n axi_rst_n}] -through $bypass
