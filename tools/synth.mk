@@ -23,7 +23,7 @@ SYNTH_RTL_sce_top  := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top
 SYNTH_BOXES_sce_top := -blackbox sce_lane -blackbox sce_mac
 
 # Kit cells and macros that the RTL instantiates, as models for lint
-LINT_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+LINT_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_VT SYNTH_STAGES
 
