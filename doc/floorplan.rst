@@ -408,22 +408,63 @@ M5, M6           straps       0.12/0.288 10.8       strip; half the partitions'
                                                     density, for the buses
 M7               straps       0.544      10.8       whole die; land on the
                                                     partitions' M6 pins
-M8               mesh         1.6        20         whole die
-M9               mesh, pins   1.6        25         whole die; flip-chip bumps
+M8               mesh         1.6        6          whole die
+M9               mesh, pins   1.6        6          whole die; flip-chip bumps
 ================ ============ ========== ========== =============================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of
 0.114 um, since the default arrays break the cut spacing rules. Signals route
 from M2 to M7.
 
-The bumps sit on the M9 straps, 50 um apart on each rail, VDD on the even
-straps and VSS on the odd ones, so the two rails form a checkerboard with
-about 35 um between neighbours. Each bump is a 16 um pad and feeds its strap
-at three points, 5.3 um apart. ``make sce_top-bumps`` writes these points as
-the ``[power]`` sources of the top's sign-off, in
-``build/sce_top/reports/power_sources.toml``. The static drop is shared as
-1.5% for the top and 1.0% for each partition. No drop analysis has been run
-yet.
+The chip's bumps form a 50 um square grid on each rail, with the VSS bumps
+halfway between the VDD bumps in both directions, so neighbours of opposite
+rails are about 35 um apart (see *Bojnurd-SCE integration notes*). Each bump
+is a 16 um pad, which lands on every M9 strap of its own net beneath it, and
+each such strap is fed at three points 5.3 um apart. ``make sce_top-bumps``
+writes these points as the ``[power]`` sources of the top's sign-off
+configuration. The static drop is shared as 1.5% for the top and 1.0% for each
+partition.
+
+Mesh pitch
+^^^^^^^^^^
+
+The mesh is sized from the current that each level draws at the sign-off
+workload (run ``signoff-frozen``, typical corner, 0.7 V):
+
+=============== ========= ======== ============== ====================
+Level           Power     Current  Area (um2)     Density (uA/um2)
+=============== ========= ======== ============== ====================
+lane, each      28.98 mW  41.4 mA  11,803         3.51
+multiply array  24.73 mW  35.3 mA  12,139         2.91
+top's own cells 7.9 mW    11.3 mA  22,400 (strip) 0.50
+=============== ========= ======== ============== ====================
+
+Over a lane, one bump of each rail serves a 50 x 50 um cell, so it carries
+about 3.51 x 2,500 = 8.8 mA. M8 and M9 have 0.401 ohm per square at sign-off
+and a width of at most 2 um by the deck (M8.W.5, M9.W.5), so the mesh is made
+denser, not wider. With straps of width w at pitch p per rail, each layer
+acts as a sheet of 0.401 p / w ohm per square in its own direction, and the
+drop from a pad of radius r0 to the edge of its cell (radius R, about 28 um)
+is roughly
+
+    dV = I R_sheet / (2 pi) x (ln(R / r0) - 1/2)
+
+With the first mesh (M8 at 20 um and M9 at 25 um, R_sheet about 5.6 ohm) this
+gives 9.7 mV of the 15.8 mV that sign-off measured at the lanes (2.26% on VDD
+and 2.29% on VSS in run ``signoff-frozen``, against the top's 1.5%), and the
+M7 runs of 20 um between M8 straps add about 1.4 mV. The top's own budget is
+10.5 mV, and about 4 mV of it goes to the M7 straps, the M6-M7 vias and the
+strip's local rails, so the mesh may take about 3 mV. That calls for an
+R_sheet of at most 1.7 ohm, or p / w of at most 4.3. With w = 1.6 um this is a
+pitch of 6.9 um or less for each VDD and VSS pair, and we use 6 um on both M8
+and M9 (R_sheet 1.5 ohm, about 2.6 mV). The bump map is unchanged.
+
+The drop analysis of the new grid (``signoff run --only ir`` on the routed top,
+with the lanes' and the array's powers from their own runs) reads 1.30% on VDD
+and 1.35% on VSS. The worst point is now the clock's root buffer in the strip,
+and the lanes' centres read 1.03% (VDD) and 1.05% (VSS), against 2.26% and
+2.29% before. The M5 and M6 straps of the strip stay at 10.8 um, since the
+strip's own drop is within the share.
 
 Scan
 ----

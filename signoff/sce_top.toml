@@ -93,234 +93,630 @@ sources.VDD = [
   ["M9", 8.680, 3.738],
   ["M9", 8.680, 9.071],
   ["M9", 8.680, 14.404],
+  ["M9", 14.680, 3.738],
+  ["M9", 14.680, 9.071],
+  ["M9", 14.680, 14.404],
   ["M9", 8.680, 53.738],
   ["M9", 8.680, 59.071],
   ["M9", 8.680, 64.404],
+  ["M9", 14.680, 53.738],
+  ["M9", 14.680, 59.071],
+  ["M9", 14.680, 64.404],
   ["M9", 8.680, 103.738],
   ["M9", 8.680, 109.071],
   ["M9", 8.680, 114.404],
+  ["M9", 14.680, 103.738],
+  ["M9", 14.680, 109.071],
+  ["M9", 14.680, 114.404],
   ["M9", 8.680, 153.738],
   ["M9", 8.680, 159.071],
   ["M9", 8.680, 164.404],
+  ["M9", 14.680, 153.738],
+  ["M9", 14.680, 159.071],
+  ["M9", 14.680, 164.404],
   ["M9", 8.680, 203.738],
   ["M9", 8.680, 209.071],
   ["M9", 8.680, 214.404],
-  ["M9", 58.680, 3.738],
-  ["M9", 58.680, 9.071],
-  ["M9", 58.680, 14.404],
-  ["M9", 58.680, 53.738],
-  ["M9", 58.680, 59.071],
-  ["M9", 58.680, 64.404],
-  ["M9", 58.680, 103.738],
-  ["M9", 58.680, 109.071],
-  ["M9", 58.680, 114.404],
-  ["M9", 58.680, 153.738],
-  ["M9", 58.680, 159.071],
-  ["M9", 58.680, 164.404],
-  ["M9", 58.680, 203.738],
-  ["M9", 58.680, 209.071],
-  ["M9", 58.680, 214.404],
-  ["M9", 108.680, 3.738],
-  ["M9", 108.680, 9.071],
-  ["M9", 108.680, 14.404],
-  ["M9", 108.680, 53.738],
-  ["M9", 108.680, 59.071],
-  ["M9", 108.680, 64.404],
-  ["M9", 108.680, 103.738],
-  ["M9", 108.680, 109.071],
-  ["M9", 108.680, 114.404],
-  ["M9", 108.680, 153.738],
-  ["M9", 108.680, 159.071],
-  ["M9", 108.680, 164.404],
-  ["M9", 108.680, 203.738],
-  ["M9", 108.680, 209.071],
-  ["M9", 108.680, 214.404],
+  ["M9", 14.680, 203.738],
+  ["M9", 14.680, 209.071],
+  ["M9", 14.680, 214.404],
+  ["M9", 50.680, 3.738],
+  ["M9", 50.680, 9.071],
+  ["M9", 50.680, 14.404],
+  ["M9", 56.680, 3.738],
+  ["M9", 56.680, 9.071],
+  ["M9", 56.680, 14.404],
+  ["M9", 62.680, 3.738],
+  ["M9", 62.680, 9.071],
+  ["M9", 62.680, 14.404],
+  ["M9", 50.680, 53.738],
+  ["M9", 50.680, 59.071],
+  ["M9", 50.680, 64.404],
+  ["M9", 56.680, 53.738],
+  ["M9", 56.680, 59.071],
+  ["M9", 56.680, 64.404],
+  ["M9", 62.680, 53.738],
+  ["M9", 62.680, 59.071],
+  ["M9", 62.680, 64.404],
+  ["M9", 50.680, 103.738],
+  ["M9", 50.680, 109.071],
+  ["M9", 50.680, 114.404],
+  ["M9", 56.680, 103.738],
+  ["M9", 56.680, 109.071],
+  ["M9", 56.680, 114.404],
+  ["M9", 62.680, 103.738],
+  ["M9", 62.680, 109.071],
+  ["M9", 62.680, 114.404],
+  ["M9", 50.680, 153.738],
+  ["M9", 50.680, 159.071],
+  ["M9", 50.680, 164.404],
+  ["M9", 56.680, 153.738],
+  ["M9", 56.680, 159.071],
+  ["M9", 56.680, 164.404],
+  ["M9", 62.680, 153.738],
+  ["M9", 62.680, 159.071],
+  ["M9", 62.680, 164.404],
+  ["M9", 50.680, 203.738],
+  ["M9", 50.680, 209.071],
+  ["M9", 50.680, 214.404],
+  ["M9", 56.680, 203.738],
+  ["M9", 56.680, 209.071],
+  ["M9", 56.680, 214.404],
+  ["M9", 62.680, 203.738],
+  ["M9", 62.680, 209.071],
+  ["M9", 62.680, 214.404],
+  ["M9", 104.680, 3.738],
+  ["M9", 104.680, 9.071],
+  ["M9", 104.680, 14.404],
+  ["M9", 110.680, 3.738],
+  ["M9", 110.680, 9.071],
+  ["M9", 110.680, 14.404],
+  ["M9", 116.680, 3.738],
+  ["M9", 116.680, 9.071],
+  ["M9", 116.680, 14.404],
+  ["M9", 104.680, 53.738],
+  ["M9", 104.680, 59.071],
+  ["M9", 104.680, 64.404],
+  ["M9", 110.680, 53.738],
+  ["M9", 110.680, 59.071],
+  ["M9", 110.680, 64.404],
+  ["M9", 116.680, 53.738],
+  ["M9", 116.680, 59.071],
+  ["M9", 116.680, 64.404],
+  ["M9", 104.680, 103.738],
+  ["M9", 104.680, 109.071],
+  ["M9", 104.680, 114.404],
+  ["M9", 110.680, 103.738],
+  ["M9", 110.680, 109.071],
+  ["M9", 110.680, 114.404],
+  ["M9", 116.680, 103.738],
+  ["M9", 116.680, 109.071],
+  ["M9", 116.680, 114.404],
+  ["M9", 104.680, 153.738],
+  ["M9", 104.680, 159.071],
+  ["M9", 104.680, 164.404],
+  ["M9", 110.680, 153.738],
+  ["M9", 110.680, 159.071],
+  ["M9", 110.680, 164.404],
+  ["M9", 116.680, 153.738],
+  ["M9", 116.680, 159.071],
+  ["M9", 116.680, 164.404],
+  ["M9", 104.680, 203.738],
+  ["M9", 104.680, 209.071],
+  ["M9", 104.680, 214.404],
+  ["M9", 110.680, 203.738],
+  ["M9", 110.680, 209.071],
+  ["M9", 110.680, 214.404],
+  ["M9", 116.680, 203.738],
+  ["M9", 116.680, 209.071],
+  ["M9", 116.680, 214.404],
+  ["M9", 152.680, 3.738],
+  ["M9", 152.680, 9.071],
+  ["M9", 152.680, 14.404],
   ["M9", 158.680, 3.738],
   ["M9", 158.680, 9.071],
   ["M9", 158.680, 14.404],
+  ["M9", 164.680, 3.738],
+  ["M9", 164.680, 9.071],
+  ["M9", 164.680, 14.404],
+  ["M9", 152.680, 53.738],
+  ["M9", 152.680, 59.071],
+  ["M9", 152.680, 64.404],
   ["M9", 158.680, 53.738],
   ["M9", 158.680, 59.071],
   ["M9", 158.680, 64.404],
+  ["M9", 164.680, 53.738],
+  ["M9", 164.680, 59.071],
+  ["M9", 164.680, 64.404],
+  ["M9", 152.680, 103.738],
+  ["M9", 152.680, 109.071],
+  ["M9", 152.680, 114.404],
   ["M9", 158.680, 103.738],
   ["M9", 158.680, 109.071],
   ["M9", 158.680, 114.404],
+  ["M9", 164.680, 103.738],
+  ["M9", 164.680, 109.071],
+  ["M9", 164.680, 114.404],
+  ["M9", 152.680, 153.738],
+  ["M9", 152.680, 159.071],
+  ["M9", 152.680, 164.404],
   ["M9", 158.680, 153.738],
   ["M9", 158.680, 159.071],
   ["M9", 158.680, 164.404],
+  ["M9", 164.680, 153.738],
+  ["M9", 164.680, 159.071],
+  ["M9", 164.680, 164.404],
+  ["M9", 152.680, 203.738],
+  ["M9", 152.680, 209.071],
+  ["M9", 152.680, 214.404],
   ["M9", 158.680, 203.738],
   ["M9", 158.680, 209.071],
   ["M9", 158.680, 214.404],
-  ["M9", 208.680, 3.738],
-  ["M9", 208.680, 9.071],
-  ["M9", 208.680, 14.404],
-  ["M9", 208.680, 53.738],
-  ["M9", 208.680, 59.071],
-  ["M9", 208.680, 64.404],
-  ["M9", 208.680, 103.738],
-  ["M9", 208.680, 109.071],
-  ["M9", 208.680, 114.404],
-  ["M9", 208.680, 153.738],
-  ["M9", 208.680, 159.071],
-  ["M9", 208.680, 164.404],
-  ["M9", 208.680, 203.738],
-  ["M9", 208.680, 209.071],
-  ["M9", 208.680, 214.404],
-  ["M9", 258.680, 3.738],
-  ["M9", 258.680, 9.071],
-  ["M9", 258.680, 14.404],
-  ["M9", 258.680, 53.738],
-  ["M9", 258.680, 59.071],
-  ["M9", 258.680, 64.404],
-  ["M9", 258.680, 103.738],
-  ["M9", 258.680, 109.071],
-  ["M9", 258.680, 114.404],
-  ["M9", 258.680, 153.738],
-  ["M9", 258.680, 159.071],
-  ["M9", 258.680, 164.404],
-  ["M9", 258.680, 203.738],
-  ["M9", 258.680, 209.071],
-  ["M9", 258.680, 214.404],
+  ["M9", 164.680, 203.738],
+  ["M9", 164.680, 209.071],
+  ["M9", 164.680, 214.404],
+  ["M9", 200.680, 3.738],
+  ["M9", 200.680, 9.071],
+  ["M9", 200.680, 14.404],
+  ["M9", 206.680, 3.738],
+  ["M9", 206.680, 9.071],
+  ["M9", 206.680, 14.404],
+  ["M9", 212.680, 3.738],
+  ["M9", 212.680, 9.071],
+  ["M9", 212.680, 14.404],
+  ["M9", 200.680, 53.738],
+  ["M9", 200.680, 59.071],
+  ["M9", 200.680, 64.404],
+  ["M9", 206.680, 53.738],
+  ["M9", 206.680, 59.071],
+  ["M9", 206.680, 64.404],
+  ["M9", 212.680, 53.738],
+  ["M9", 212.680, 59.071],
+  ["M9", 212.680, 64.404],
+  ["M9", 200.680, 103.738],
+  ["M9", 200.680, 109.071],
+  ["M9", 200.680, 114.404],
+  ["M9", 206.680, 103.738],
+  ["M9", 206.680, 109.071],
+  ["M9", 206.680, 114.404],
+  ["M9", 212.680, 103.738],
+  ["M9", 212.680, 109.071],
+  ["M9", 212.680, 114.404],
+  ["M9", 200.680, 153.738],
+  ["M9", 200.680, 159.071],
+  ["M9", 200.680, 164.404],
+  ["M9", 206.680, 153.738],
+  ["M9", 206.680, 159.071],
+  ["M9", 206.680, 164.404],
+  ["M9", 212.680, 153.738],
+  ["M9", 212.680, 159.071],
+  ["M9", 212.680, 164.404],
+  ["M9", 200.680, 203.738],
+  ["M9", 200.680, 209.071],
+  ["M9", 200.680, 214.404],
+  ["M9", 206.680, 203.738],
+  ["M9", 206.680, 209.071],
+  ["M9", 206.680, 214.404],
+  ["M9", 212.680, 203.738],
+  ["M9", 212.680, 209.071],
+  ["M9", 212.680, 214.404],
+  ["M9", 254.680, 3.738],
+  ["M9", 254.680, 9.071],
+  ["M9", 254.680, 14.404],
+  ["M9", 260.680, 3.738],
+  ["M9", 260.680, 9.071],
+  ["M9", 260.680, 14.404],
+  ["M9", 266.680, 3.738],
+  ["M9", 266.680, 9.071],
+  ["M9", 266.680, 14.404],
+  ["M9", 254.680, 53.738],
+  ["M9", 254.680, 59.071],
+  ["M9", 254.680, 64.404],
+  ["M9", 260.680, 53.738],
+  ["M9", 260.680, 59.071],
+  ["M9", 260.680, 64.404],
+  ["M9", 266.680, 53.738],
+  ["M9", 266.680, 59.071],
+  ["M9", 266.680, 64.404],
+  ["M9", 254.680, 103.738],
+  ["M9", 254.680, 109.071],
+  ["M9", 254.680, 114.404],
+  ["M9", 260.680, 103.738],
+  ["M9", 260.680, 109.071],
+  ["M9", 260.680, 114.404],
+  ["M9", 266.680, 103.738],
+  ["M9", 266.680, 109.071],
+  ["M9", 266.680, 114.404],
+  ["M9", 254.680, 153.738],
+  ["M9", 254.680, 159.071],
+  ["M9", 254.680, 164.404],
+  ["M9", 260.680, 153.738],
+  ["M9", 260.680, 159.071],
+  ["M9", 260.680, 164.404],
+  ["M9", 266.680, 153.738],
+  ["M9", 266.680, 159.071],
+  ["M9", 266.680, 164.404],
+  ["M9", 254.680, 203.738],
+  ["M9", 254.680, 209.071],
+  ["M9", 254.680, 214.404],
+  ["M9", 260.680, 203.738],
+  ["M9", 260.680, 209.071],
+  ["M9", 260.680, 214.404],
+  ["M9", 266.680, 203.738],
+  ["M9", 266.680, 209.071],
+  ["M9", 266.680, 214.404],
+  ["M9", 302.680, 3.738],
+  ["M9", 302.680, 9.071],
+  ["M9", 302.680, 14.404],
   ["M9", 308.680, 3.738],
   ["M9", 308.680, 9.071],
   ["M9", 308.680, 14.404],
+  ["M9", 314.680, 3.738],
+  ["M9", 314.680, 9.071],
+  ["M9", 314.680, 14.404],
+  ["M9", 302.680, 53.738],
+  ["M9", 302.680, 59.071],
+  ["M9", 302.680, 64.404],
   ["M9", 308.680, 53.738],
   ["M9", 308.680, 59.071],
   ["M9", 308.680, 64.404],
+  ["M9", 314.680, 53.738],
+  ["M9", 314.680, 59.071],
+  ["M9", 314.680, 64.404],
+  ["M9", 302.680, 103.738],
+  ["M9", 302.680, 109.071],
+  ["M9", 302.680, 114.404],
   ["M9", 308.680, 103.738],
   ["M9", 308.680, 109.071],
   ["M9", 308.680, 114.404],
+  ["M9", 314.680, 103.738],
+  ["M9", 314.680, 109.071],
+  ["M9", 314.680, 114.404],
+  ["M9", 302.680, 153.738],
+  ["M9", 302.680, 159.071],
+  ["M9", 302.680, 164.404],
   ["M9", 308.680, 153.738],
   ["M9", 308.680, 159.071],
   ["M9", 308.680, 164.404],
+  ["M9", 314.680, 153.738],
+  ["M9", 314.680, 159.071],
+  ["M9", 314.680, 164.404],
+  ["M9", 302.680, 203.738],
+  ["M9", 302.680, 209.071],
+  ["M9", 302.680, 214.404],
   ["M9", 308.680, 203.738],
   ["M9", 308.680, 209.071],
   ["M9", 308.680, 214.404],
-  ["M9", 358.680, 3.738],
-  ["M9", 358.680, 9.071],
-  ["M9", 358.680, 14.404],
-  ["M9", 358.680, 53.738],
-  ["M9", 358.680, 59.071],
-  ["M9", 358.680, 64.404],
-  ["M9", 358.680, 103.738],
-  ["M9", 358.680, 109.071],
-  ["M9", 358.680, 114.404],
-  ["M9", 358.680, 153.738],
-  ["M9", 358.680, 159.071],
-  ["M9", 358.680, 164.404],
-  ["M9", 358.680, 203.738],
-  ["M9", 358.680, 209.071],
-  ["M9", 358.680, 214.404],
-  ["M9", 408.680, 3.738],
-  ["M9", 408.680, 9.071],
-  ["M9", 408.680, 14.404],
-  ["M9", 408.680, 53.738],
-  ["M9", 408.680, 59.071],
-  ["M9", 408.680, 64.404],
-  ["M9", 408.680, 103.738],
-  ["M9", 408.680, 109.071],
-  ["M9", 408.680, 114.404],
-  ["M9", 408.680, 153.738],
-  ["M9", 408.680, 159.071],
-  ["M9", 408.680, 164.404],
-  ["M9", 408.680, 203.738],
-  ["M9", 408.680, 209.071],
-  ["M9", 408.680, 214.404],
+  ["M9", 314.680, 203.738],
+  ["M9", 314.680, 209.071],
+  ["M9", 314.680, 214.404],
+  ["M9", 350.680, 3.738],
+  ["M9", 350.680, 9.071],
+  ["M9", 350.680, 14.404],
+  ["M9", 356.680, 3.738],
+  ["M9", 356.680, 9.071],
+  ["M9", 356.680, 14.404],
+  ["M9", 362.680, 3.738],
+  ["M9", 362.680, 9.071],
+  ["M9", 362.680, 14.404],
+  ["M9", 350.680, 53.738],
+  ["M9", 350.680, 59.071],
+  ["M9", 350.680, 64.404],
+  ["M9", 356.680, 53.738],
+  ["M9", 356.680, 59.071],
+  ["M9", 356.680, 64.404],
+  ["M9", 362.680, 53.738],
+  ["M9", 362.680, 59.071],
+  ["M9", 362.680, 64.404],
+  ["M9", 350.680, 103.738],
+  ["M9", 350.680, 109.071],
+  ["M9", 350.680, 114.404],
+  ["M9", 356.680, 103.738],
+  ["M9", 356.680, 109.071],
+  ["M9", 356.680, 114.404],
+  ["M9", 362.680, 103.738],
+  ["M9", 362.680, 109.071],
+  ["M9", 362.680, 114.404],
+  ["M9", 350.680, 153.738],
+  ["M9", 350.680, 159.071],
+  ["M9", 350.680, 164.404],
+  ["M9", 356.680, 153.738],
+  ["M9", 356.680, 159.071],
+  ["M9", 356.680, 164.404],
+  ["M9", 362.680, 153.738],
+  ["M9", 362.680, 159.071],
+  ["M9", 362.680, 164.404],
+  ["M9", 350.680, 203.738],
+  ["M9", 350.680, 209.071],
+  ["M9", 350.680, 214.404],
+  ["M9", 356.680, 203.738],
+  ["M9", 356.680, 209.071],
+  ["M9", 356.680, 214.404],
+  ["M9", 362.680, 203.738],
+  ["M9", 362.680, 209.071],
+  ["M9", 362.680, 214.404],
+  ["M9", 404.680, 3.738],
+  ["M9", 404.680, 9.071],
+  ["M9", 404.680, 14.404],
+  ["M9", 410.680, 3.738],
+  ["M9", 410.680, 9.071],
+  ["M9", 410.680, 14.404],
+  ["M9", 404.680, 53.738],
+  ["M9", 404.680, 59.071],
+  ["M9", 404.680, 64.404],
+  ["M9", 410.680, 53.738],
+  ["M9", 410.680, 59.071],
+  ["M9", 410.680, 64.404],
+  ["M9", 404.680, 103.738],
+  ["M9", 404.680, 109.071],
+  ["M9", 404.680, 114.404],
+  ["M9", 410.680, 103.738],
+  ["M9", 410.680, 109.071],
+  ["M9", 410.680, 114.404],
+  ["M9", 404.680, 153.738],
+  ["M9", 404.680, 159.071],
+  ["M9", 404.680, 164.404],
+  ["M9", 410.680, 153.738],
+  ["M9", 410.680, 159.071],
+  ["M9", 410.680, 164.404],
+  ["M9", 404.680, 203.738],
+  ["M9", 404.680, 209.071],
+  ["M9", 404.680, 214.404],
+  ["M9", 410.680, 203.738],
+  ["M9", 410.680, 209.071],
+  ["M9", 410.680, 214.404],
 ]
 sources.VSS = [
-  ["M9", 31.080, 28.738],
-  ["M9", 31.080, 34.071],
-  ["M9", 31.080, 39.404],
-  ["M9", 31.080, 78.738],
-  ["M9", 31.080, 84.071],
-  ["M9", 31.080, 89.404],
-  ["M9", 31.080, 128.738],
-  ["M9", 31.080, 134.071],
-  ["M9", 31.080, 139.404],
-  ["M9", 31.080, 178.738],
-  ["M9", 31.080, 184.071],
-  ["M9", 31.080, 189.404],
-  ["M9", 81.080, 28.738],
-  ["M9", 81.080, 34.071],
-  ["M9", 81.080, 39.404],
-  ["M9", 81.080, 78.738],
-  ["M9", 81.080, 84.071],
-  ["M9", 81.080, 89.404],
-  ["M9", 81.080, 128.738],
-  ["M9", 81.080, 134.071],
-  ["M9", 81.080, 139.404],
-  ["M9", 81.080, 178.738],
-  ["M9", 81.080, 184.071],
-  ["M9", 81.080, 189.404],
-  ["M9", 131.080, 28.738],
-  ["M9", 131.080, 34.071],
-  ["M9", 131.080, 39.404],
-  ["M9", 131.080, 78.738],
-  ["M9", 131.080, 84.071],
-  ["M9", 131.080, 89.404],
-  ["M9", 131.080, 128.738],
-  ["M9", 131.080, 134.071],
-  ["M9", 131.080, 139.404],
-  ["M9", 131.080, 178.738],
-  ["M9", 131.080, 184.071],
-  ["M9", 131.080, 189.404],
-  ["M9", 181.080, 28.738],
-  ["M9", 181.080, 34.071],
-  ["M9", 181.080, 39.404],
-  ["M9", 181.080, 78.738],
-  ["M9", 181.080, 84.071],
-  ["M9", 181.080, 89.404],
-  ["M9", 181.080, 128.738],
-  ["M9", 181.080, 134.071],
-  ["M9", 181.080, 139.404],
-  ["M9", 181.080, 178.738],
-  ["M9", 181.080, 184.071],
-  ["M9", 181.080, 189.404],
-  ["M9", 231.080, 28.738],
-  ["M9", 231.080, 34.071],
-  ["M9", 231.080, 39.404],
-  ["M9", 231.080, 78.738],
-  ["M9", 231.080, 84.071],
-  ["M9", 231.080, 89.404],
-  ["M9", 231.080, 128.738],
-  ["M9", 231.080, 134.071],
-  ["M9", 231.080, 139.404],
-  ["M9", 231.080, 178.738],
-  ["M9", 231.080, 184.071],
-  ["M9", 231.080, 189.404],
-  ["M9", 281.080, 28.738],
-  ["M9", 281.080, 34.071],
-  ["M9", 281.080, 39.404],
-  ["M9", 281.080, 78.738],
-  ["M9", 281.080, 84.071],
-  ["M9", 281.080, 89.404],
-  ["M9", 281.080, 128.738],
-  ["M9", 281.080, 134.071],
-  ["M9", 281.080, 139.404],
-  ["M9", 281.080, 178.738],
-  ["M9", 281.080, 184.071],
-  ["M9", 281.080, 189.404],
-  ["M9", 331.080, 28.738],
-  ["M9", 331.080, 34.071],
-  ["M9", 331.080, 39.404],
-  ["M9", 331.080, 78.738],
-  ["M9", 331.080, 84.071],
-  ["M9", 331.080, 89.404],
-  ["M9", 331.080, 128.738],
-  ["M9", 331.080, 134.071],
-  ["M9", 331.080, 139.404],
-  ["M9", 331.080, 178.738],
-  ["M9", 331.080, 184.071],
-  ["M9", 331.080, 189.404],
-  ["M9", 381.080, 28.738],
-  ["M9", 381.080, 34.071],
-  ["M9", 381.080, 39.404],
-  ["M9", 381.080, 78.738],
-  ["M9", 381.080, 84.071],
-  ["M9", 381.080, 89.404],
-  ["M9", 381.080, 128.738],
-  ["M9", 381.080, 134.071],
-  ["M9", 381.080, 139.404],
-  ["M9", 381.080, 178.738],
-  ["M9", 381.080, 184.071],
-  ["M9", 381.080, 189.404],
+  ["M9", 30.080, 28.738],
+  ["M9", 30.080, 34.071],
+  ["M9", 30.080, 39.404],
+  ["M9", 36.080, 28.738],
+  ["M9", 36.080, 34.071],
+  ["M9", 36.080, 39.404],
+  ["M9", 30.080, 78.738],
+  ["M9", 30.080, 84.071],
+  ["M9", 30.080, 89.404],
+  ["M9", 36.080, 78.738],
+  ["M9", 36.080, 84.071],
+  ["M9", 36.080, 89.404],
+  ["M9", 30.080, 128.738],
+  ["M9", 30.080, 134.071],
+  ["M9", 30.080, 139.404],
+  ["M9", 36.080, 128.738],
+  ["M9", 36.080, 134.071],
+  ["M9", 36.080, 139.404],
+  ["M9", 30.080, 178.738],
+  ["M9", 30.080, 184.071],
+  ["M9", 30.080, 189.404],
+  ["M9", 36.080, 178.738],
+  ["M9", 36.080, 184.071],
+  ["M9", 36.080, 189.404],
+  ["M9", 78.080, 28.738],
+  ["M9", 78.080, 34.071],
+  ["M9", 78.080, 39.404],
+  ["M9", 84.080, 28.738],
+  ["M9", 84.080, 34.071],
+  ["M9", 84.080, 39.404],
+  ["M9", 90.080, 28.738],
+  ["M9", 90.080, 34.071],
+  ["M9", 90.080, 39.404],
+  ["M9", 78.080, 78.738],
+  ["M9", 78.080, 84.071],
+  ["M9", 78.080, 89.404],
+  ["M9", 84.080, 78.738],
+  ["M9", 84.080, 84.071],
+  ["M9", 84.080, 89.404],
+  ["M9", 90.080, 78.738],
+  ["M9", 90.080, 84.071],
+  ["M9", 90.080, 89.404],
+  ["M9", 78.080, 128.738],
+  ["M9", 78.080, 134.071],
+  ["M9", 78.080, 139.404],
+  ["M9", 84.080, 128.738],
+  ["M9", 84.080, 134.071],
+  ["M9", 84.080, 139.404],
+  ["M9", 90.080, 128.738],
+  ["M9", 90.080, 134.071],
+  ["M9", 90.080, 139.404],
+  ["M9", 78.080, 178.738],
+  ["M9", 78.080, 184.071],
+  ["M9", 78.080, 189.404],
+  ["M9", 84.080, 178.738],
+  ["M9", 84.080, 184.071],
+  ["M9", 84.080, 189.404],
+  ["M9", 90.080, 178.738],
+  ["M9", 90.080, 184.071],
+  ["M9", 90.080, 189.404],
+  ["M9", 126.080, 28.738],
+  ["M9", 126.080, 34.071],
+  ["M9", 126.080, 39.404],
+  ["M9", 132.080, 28.738],
+  ["M9", 132.080, 34.071],
+  ["M9", 132.080, 39.404],
+  ["M9", 138.080, 28.738],
+  ["M9", 138.080, 34.071],
+  ["M9", 138.080, 39.404],
+  ["M9", 126.080, 78.738],
+  ["M9", 126.080, 84.071],
+  ["M9", 126.080, 89.404],
+  ["M9", 132.080, 78.738],
+  ["M9", 132.080, 84.071],
+  ["M9", 132.080, 89.404],
+  ["M9", 138.080, 78.738],
+  ["M9", 138.080, 84.071],
+  ["M9", 138.080, 89.404],
+  ["M9", 126.080, 128.738],
+  ["M9", 126.080, 134.071],
+  ["M9", 126.080, 139.404],
+  ["M9", 132.080, 128.738],
+  ["M9", 132.080, 134.071],
+  ["M9", 132.080, 139.404],
+  ["M9", 138.080, 128.738],
+  ["M9", 138.080, 134.071],
+  ["M9", 138.080, 139.404],
+  ["M9", 126.080, 178.738],
+  ["M9", 126.080, 184.071],
+  ["M9", 126.080, 189.404],
+  ["M9", 132.080, 178.738],
+  ["M9", 132.080, 184.071],
+  ["M9", 132.080, 189.404],
+  ["M9", 138.080, 178.738],
+  ["M9", 138.080, 184.071],
+  ["M9", 138.080, 189.404],
+  ["M9", 180.080, 28.738],
+  ["M9", 180.080, 34.071],
+  ["M9", 180.080, 39.404],
+  ["M9", 186.080, 28.738],
+  ["M9", 186.080, 34.071],
+  ["M9", 186.080, 39.404],
+  ["M9", 180.080, 78.738],
+  ["M9", 180.080, 84.071],
+  ["M9", 180.080, 89.404],
+  ["M9", 186.080, 78.738],
+  ["M9", 186.080, 84.071],
+  ["M9", 186.080, 89.404],
+  ["M9", 180.080, 128.738],
+  ["M9", 180.080, 134.071],
+  ["M9", 180.080, 139.404],
+  ["M9", 186.080, 128.738],
+  ["M9", 186.080, 134.071],
+  ["M9", 186.080, 139.404],
+  ["M9", 180.080, 178.738],
+  ["M9", 180.080, 184.071],
+  ["M9", 180.080, 189.404],
+  ["M9", 186.080, 178.738],
+  ["M9", 186.080, 184.071],
+  ["M9", 186.080, 189.404],
+  ["M9", 228.080, 28.738],
+  ["M9", 228.080, 34.071],
+  ["M9", 228.080, 39.404],
+  ["M9", 234.080, 28.738],
+  ["M9", 234.080, 34.071],
+  ["M9", 234.080, 39.404],
+  ["M9", 240.080, 28.738],
+  ["M9", 240.080, 34.071],
+  ["M9", 240.080, 39.404],
+  ["M9", 228.080, 78.738],
+  ["M9", 228.080, 84.071],
+  ["M9", 228.080, 89.404],
+  ["M9", 234.080, 78.738],
+  ["M9", 234.080, 84.071],
+  ["M9", 234.080, 89.404],
+  ["M9", 240.080, 78.738],
+  ["M9", 240.080, 84.071],
+  ["M9", 240.080, 89.404],
+  ["M9", 228.080, 128.738],
+  ["M9", 228.080, 134.071],
+  ["M9", 228.080, 139.404],
+  ["M9", 234.080, 128.738],
+  ["M9", 234.080, 134.071],
+  ["M9", 234.080, 139.404],
+  ["M9", 240.080, 128.738],
+  ["M9", 240.080, 134.071],
+  ["M9", 240.080, 139.404],
+  ["M9", 228.080, 178.738],
+  ["M9", 228.080, 184.071],
+  ["M9", 228.080, 189.404],
+  ["M9", 234.080, 178.738],
+  ["M9", 234.080, 184.071],
+  ["M9", 234.080, 189.404],
+  ["M9", 240.080, 178.738],
+  ["M9", 240.080, 184.071],
+  ["M9", 240.080, 189.404],
+  ["M9", 276.080, 28.738],
+  ["M9", 276.080, 34.071],
+  ["M9", 276.080, 39.404],
+  ["M9", 282.080, 28.738],
+  ["M9", 282.080, 34.071],
+  ["M9", 282.080, 39.404],
+  ["M9", 288.080, 28.738],
+  ["M9", 288.080, 34.071],
+  ["M9", 288.080, 39.404],
+  ["M9", 276.080, 78.738],
+  ["M9", 276.080, 84.071],
+  ["M9", 276.080, 89.404],
+  ["M9", 282.080, 78.738],
+  ["M9", 282.080, 84.071],
+  ["M9", 282.080, 89.404],
+  ["M9", 288.080, 78.738],
+  ["M9", 288.080, 84.071],
+  ["M9", 288.080, 89.404],
+  ["M9", 276.080, 128.738],
+  ["M9", 276.080, 134.071],
+  ["M9", 276.080, 139.404],
+  ["M9", 282.080, 128.738],
+  ["M9", 282.080, 134.071],
+  ["M9", 282.080, 139.404],
+  ["M9", 288.080, 128.738],
+  ["M9", 288.080, 134.071],
+  ["M9", 288.080, 139.404],
+  ["M9", 276.080, 178.738],
+  ["M9", 276.080, 184.071],
+  ["M9", 276.080, 189.404],
+  ["M9", 282.080, 178.738],
+  ["M9", 282.080, 184.071],
+  ["M9", 282.080, 189.404],
+  ["M9", 288.080, 178.738],
+  ["M9", 288.080, 184.071],
+  ["M9", 288.080, 189.404],
+  ["M9", 330.080, 28.738],
+  ["M9", 330.080, 34.071],
+  ["M9", 330.080, 39.404],
+  ["M9", 336.080, 28.738],
+  ["M9", 336.080, 34.071],
+  ["M9", 336.080, 39.404],
+  ["M9", 330.080, 78.738],
+  ["M9", 330.080, 84.071],
+  ["M9", 330.080, 89.404],
+  ["M9", 336.080, 78.738],
+  ["M9", 336.080, 84.071],
+  ["M9", 336.080, 89.404],
+  ["M9", 330.080, 128.738],
+  ["M9", 330.080, 134.071],
+  ["M9", 330.080, 139.404],
+  ["M9", 336.080, 128.738],
+  ["M9", 336.080, 134.071],
+  ["M9", 336.080, 139.404],
+  ["M9", 330.080, 178.738],
+  ["M9", 330.080, 184.071],
+  ["M9", 330.080, 189.404],
+  ["M9", 336.080, 178.738],
+  ["M9", 336.080, 184.071],
+  ["M9", 336.080, 189.404],
+  ["M9", 378.080, 28.738],
+  ["M9", 378.080, 34.071],
+  ["M9", 378.080, 39.404],
+  ["M9", 384.080, 28.738],
+  ["M9", 384.080, 34.071],
+  ["M9", 384.080, 39.404],
+  ["M9", 390.080, 28.738],
+  ["M9", 390.080, 34.071],
+  ["M9", 390.080, 39.404],
+  ["M9", 378.080, 78.738],
+  ["M9", 378.080, 84.071],
+  ["M9", 378.080, 89.404],
+  ["M9", 384.080, 78.738],
+  ["M9", 384.080, 84.071],
+  ["M9", 384.080, 89.404],
+  ["M9", 390.080, 78.738],
+  ["M9", 390.080, 84.071],
+  ["M9", 390.080, 89.404],
+  ["M9", 378.080, 128.738],
+  ["M9", 378.080, 134.071],
+  ["M9", 378.080, 139.404],
+  ["M9", 384.080, 128.738],
+  ["M9", 384.080, 134.071],
+  ["M9", 384.080, 139.404],
+  ["M9", 390.080, 128.738],
+  ["M9", 390.080, 134.071],
+  ["M9", 390.080, 139.404],
+  ["M9", 378.080, 178.738],
+  ["M9", 378.080, 184.071],
+  ["M9", 378.080, 189.404],
+  ["M9", 384.080, 178.738],
+  ["M9", 384.080, 184.071],
+  ["M9", 384.080, 189.404],
+  ["M9", 390.080, 178.738],
+  ["M9", 390.080, 184.071],
+  ["M9", 390.080, 189.404],
 ]
