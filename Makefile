@@ -34,14 +34,16 @@ early: synth
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # whole sign-off of each level, one run at a time (the top needs most of the
 # memory), and the project's own checks. SIGNOFF_CONFIGS_EXTRA adds the
-# late change's configurations.
+# late change's configurations, and SIGNOFF_FLAGS=--record writes the runs'
+# figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIGS  = $(LEVELS) $(SIGNOFF_CONFIGS_EXTRA)
 
 signoff: synth layout-final handoff
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) || failed=1; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	test $$failed -eq 0
