@@ -131,3 +131,28 @@ M7 to M9 mesh and the strip, measured from the bumps to the partitions' M6 pins 
 its own cells, and each partition 1.0% from its M6 pins to its cells and macros. At
 0.63 V that is 9.5 mV and 6.3 mV, 15.8 mV in the worst lane. The limit files of the
 levels hold these shares.
+
+Sign-off judges the drop at the typical corner (0.7 V), where the shares are 10.5 mV
+and 7.0 mV. The floorplan document derives the top's mesh from the current that each
+level draws.
+
+Estimates
+---------
+
+Three inputs of the figures above are estimates, and every figure that rests on them
+is marked as one in the run records and in the README:
+
+- ``fakeram_256x64`` (the lane's four banks) and ``fakeram7_64x256`` (the array's two
+  weight banks) have one typical view only, which stands in at the slow and the fast
+  corner. The 10% derate on these macros (in place of 5%) stands for the difference
+  between the typical view and a slow or fast one. On a path that starts at a bank,
+  such as the probe loop, it is 22 ps of the 218 ps clock-to-output at setup, and the
+  same at hold. A slow view more than 10% slower than the typical one would take the
+  excess out of the lane's setup slack (22.8 ps in run ``signoff-frozen``), and a fast
+  view more than 10% faster out of the hold slack on paths from a bank.
+- The banks' power is the typical view's, so the partitions' power and the IR-drop
+  figures that follow from it are estimates too.
+- The top is timed through the partitions' abstracts, whose Liberty views are written
+  from each partition's routed layout, one corner a session. Paths inside a partition
+  are left out of the top's slack. Flat timing of the whole hierarchy
+  (``make check-flat``) stands in for them and is recorded beside each sign-off run.

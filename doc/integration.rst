@@ -44,9 +44,27 @@ Power
 - One supply pair, VDD and VSS (0.7 V typical, 0.63 V at the slow corner). The static
   IR-drop limit of 2.5% per rail is split 1.5% for the top's mesh and 1.0% inside each
   partition, measured from the bumps over the block.
+- The block's supply pins are its M9 straps: 1.6 um wide, one VDD and one VSS strap in
+  every 6 um, running north-south over the whole die. M8 below them runs east-west at
+  the same pitch.
+- The bump map that the block was signed off with is a 50 um square grid on each rail,
+  with the VSS bumps halfway between the VDD bumps in both directions (about 35 um
+  between neighbours of opposite rails): 45 VDD and 32 VSS bumps, each a 16 um pad
+  that lands on every M9 strap of its net beneath it. The first VDD bump sits at
+  (8.68, 9.07) um and the first VSS bump at (33.68, 34.07) um from the die's lower left
+  corner. A coarser bump grid or a smaller pad raises the top's drop, which is
+  within its share by about 0.15% of the supply.
+- Power at the sign-off workload (typical corner): 29.0 mW for each lane, 24.7 mW for
+  the multiply array and about 8 mW for the top's own cells, 148.5 mW in all. The
+  SRAMs' power comes from their typical views and is an estimate.
 
 Hand-off views
 --------------
 
-``make handoff`` is planned to collect the GDS, LEF, Liberty at the three corners,
-netlist, SPEF and SDC of each level. The views are not built yet.
+``make handoff`` collects, for each level in ``build/handoff/LEVEL``: the GDS, the
+netlist, the SPEF, the abstract LEF, Liberty views at the slow, typical and fast
+corners (each written in a session of its own), and the SDC of the functional and
+the shift mode. These views are estimates in two ways, which the budgets document
+explains: the SRAMs have a typical view only, which stands in at every corner with a
+10% derate, and the top's own timing reads the partitions through their abstracts.
+Flat timing of the whole hierarchy is part of ``make checks``.

@@ -25,7 +25,29 @@ search lane    sce_lane    4        lane_writer, lane_sequencer, lane_probe,    
 multiply array sce_mac     1        mac_weights, mac_array, mac_requant           2 x fakeram7_64x256             24,000
 ============== =========== ======== ============================================= =============================== ========
 
-The cell counts are the planned sizes. Every macro sits behind a wrapper
+The cell counts are the planned sizes. The multiply array came out of synthesis
+at 18,001 cells against the 24,000 planned (run ``signoff-frozen``). We measured each
+unit's share by synthesizing the array with that unit left out as a black box:
+
+=================================================== ========= ========
+Unit                                                Cells     Flops
+=================================================== ========= ========
+``mac_array``: 32 multipliers and four adder trees  8,700     1,000
+``mac_array``: eight accumulator sets               2,100     2,050
+``mac_requant``                                     3,540     1,040
+``mac_weights`` (with its ``mac_input``)            1,630     580
+``mac_issue`` (with its ``mac_input``)              1,110     460
+=================================================== ========= ========
+
+Nearly all of the difference lies in the multipliers and adder trees. Synthesis
+maps the partial products and the first adder levels onto ASAP7's complex AND-OR
+cells (1,588 ``AO32x1`` alone), so an 8x8 multiplier with its share of the tree
+takes about 270 cells. With the other units as built, the planned 24,000 would
+have left about 460 cells for each multiplier with its tree. The
+array's function is as specified: 32 products a cycle, INT32 accumulation in two sets
+for each lane, and requantization one channel a cycle.
+
+Every macro sits behind a wrapper
 (``sce_sram_256x64``, ``sce_sram_64x256``), as do clock gates (``sce_clock_gate`` on
 ``ICGx1_ASAP7_75t_R``) and synchronizers (``sce_sync``, ``sce_reset_sync``). The lane
 parameter ``SEARCH_CONTEXTS`` is 16 and is set between 8 and 24 at trial synthesis.
@@ -398,7 +420,7 @@ RTL freeze
 The RTL is frozen at commit ``c7064db``. We fixed the partition outlines from it: the
 lane at 70.848 x 166.59 um (52% utilization at the floorplan) and the multiply array at
 78.192 x 155.25 um (55%). The top's die follows from the row of five partitions, the
-channels and the strip: 415.152 x 222.21 um, or 92,246 um2. A later RTL change needs
+channels and the strip: 415.152 x 222.21 um, or 92,251 um2. A later RTL change needs
 a reason from a report, a review or a failing test, and the late change below is taken
 as an ECO on the routed lane.
 
