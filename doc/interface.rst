@@ -221,8 +221,11 @@ Address   Name     Bits   Access   Function
 CTRL is written with byte lane 0 (``s_axi_wstrb[0]``), and STATUS bits 15:8 are
 cleared by writing 1 with byte lane 1. ``irq`` is high while (IRQ_DONE and DONE) or
 (IRQ_ERROR and any of OVERFLOW, ORDER, HEADER, PARITY) holds. An event and a clear of
-the same STATUS bit in one cycle leave the bit set. PARITY is never set in the frozen
-design; it is reserved for the key-bank parity check.
+the same STATUS bit in one cycle leave the bit set. PARITY is set when a key-bank read
+of any lane fails its parity check (see the plan, Late change: key-bank parity). It
+stays set until it is cleared by writing 1, or until a core reset, and an AXI reset
+leaves it as it is. In the frozen design, which has no parity check, PARITY is never
+set.
 
 The register file accepts one write and one read at a time. The write address and data
 may arrive in either order or together, and the write is accepted when both are present.
