@@ -1,24 +1,3 @@
-
-Late change: key-bank parity
-----------------------------
-
-The change is taken as an ECO of the routed lane (see the floorplan document,
-ECO plan). From the ECO on, the lane behaves as follows:
-
-- Every key entry that the writer stores, in K0 and K1 alike, carries even parity in
-  bit 63, so the 64 bits of an entry XOR to 0.
-- Every probe read of a key bank is checked. A failing read is latched in the search's
-  context, and when the search ends its response is a miss, whatever the compare
-  found. The check result is registered beside the compare, so it never reaches the
-  next probe's address, and the probe loop keeps its two cycles.
-- A probe whose entry index is at or above the lane's entry count is not checked,
-  since that entry may never have been written in this tile. The frozen probe window
-  already stops at the last entry, so such a probe does not occur.
-- Entry reads by the sequencer and the drain are checked and reported too, and their
-  data is used as read.
-- Each cycle with a failing read makes ``stat_spare`` high for one cycle, one cycle
-  later. The top ORs the four lanes' ``stat_spare`` into the sticky STATUS.PARITY bit.
-- The check costs no cycle, so the throughput is unchanged.
 Bojnurd-SCE plan
 ================
 
@@ -458,3 +437,24 @@ Late change, provided at freeze
   a miss, so the check never steers the next probe. Parity is ignored for a probe
   whose entry index is at or above the lane's entry count, since such an entry may
   never have been written.
+
+Late change: key-bank parity
+----------------------------
+
+The change is taken as an ECO of the routed lane (see the floorplan document,
+ECO plan). From the ECO on, the lane behaves as follows:
+
+- Every key entry that the writer stores, in K0 and K1 alike, carries even parity in
+  bit 63, so the 64 bits of an entry XOR to 0.
+- Every probe read of a key bank is checked. A failing read is latched in the search's
+  context, and when the search ends its response is a miss, whatever the compare
+  found. The check result is registered beside the compare, so it never reaches the
+  next probe's address, and the probe loop keeps its two cycles.
+- A probe whose entry index is at or above the lane's entry count is not checked,
+  since that entry may never have been written in this tile. The frozen probe window
+  already stops at the last entry, so such a probe does not occur.
+- Entry reads by the sequencer and the drain are checked and reported too, and their
+  data is used as read.
+- Each cycle with a failing read makes ``stat_spare`` high for one cycle, one cycle
+  later. The top ORs the four lanes' ``stat_spare`` into the sticky STATUS.PARITY bit.
+- The check costs no cycle, so the throughput is unchanged.
