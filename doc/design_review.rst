@@ -89,7 +89,9 @@ First round
        cells by the probe engine and the writer, and the parity failure latched in the
        search context.
      - Freeze-time check of the kept bits, the register and the spare cells in the
-       netlist and layout; in the change, a bench run that corrupts one stored key bit.
+       netlist and layout. In the change, bench run ``test=parity`` corrupts one stored
+       key bit in K0 and then in K1 through the SRAM model, and checks the miss against
+       the model, STATUS.PARITY, ``irq`` and the bit's clearing.
 
 Second round
 ------------
@@ -109,8 +111,11 @@ Second round
      - serious
      - Parity is ignored for a probe whose entry index is at or above the lane's entry
        count (plan, Late change).
-     - In the change: a bench run with random initial SRAM contents and a partly
-       filled last window.
+     - Frozen design: the bench's lane checks fail on any key-bank read at or above
+       the entries written in the tile, and the edges case leaves stale parents inside
+       the next tile's last fence window. In the change, bench run ``test=parity``
+       starts from random SRAM contents with partly filled last windows and expects
+       no miss and PARITY clear.
    * - R2-2
      - With an asynchronously asserted reset gate, ``ld_ready`` and ``st_valid`` fell
        inside the setup window of the running scratchpad arbiter, and a timing
