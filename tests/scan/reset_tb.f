@@ -6,4 +6,6 @@
 tb/models/fakeram_256x64.sv
 tb/models/fakeram7_64x256.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/INVx1_ASAP7_75t_R.sv
+tb/models/AO22x1_ASAP7_75t_R.sv
 tests/scan/reset_tb.sv
