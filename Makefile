@@ -63,3 +63,4 @@ handoff: layout-final
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  echo "$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
 	done
+include eco/eco.mk

@@ -1,0 +1,207 @@
+# PARITY CHANGE
+# The frozen RTL and layout stay as they are. The change is a patch that is
+# applied to a copy of rtl/ in ECO_BUILD; the patched lane is synthesized
+# there, and the frozen lane's routed database takes it in a stage of its
+# own. The commands of each stage are in tools/eco.mk.
+
+ECO_BUILD     ?= build/eco
+ECO_PATCH     := eco/parity.patch
+ECO_RTL       := $(ECO_BUILD)/rtl
+ECO_LANE      := $(ECO_BUILD)/sce_lane
+ECO_NETLIST   := $(ECO_BUILD)/synth/sce_lane/synth.v
+
+# The copy holds the same files as rtl/, so the lists are made from rtl/ itself.
+ECO_RTL_FILES := $(sort $(wildcard rtl/*/*.sv))
+ECO_LANE_RTL  := $(addprefix $(ECO_BUILD)/,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv)))
+
+# The start is the frozen lane's routed database and its constraints. The
+# top and the multiply array stay as they are; the top's GDS is merged again
+# with the changed lane.
+ECO_START     := $(call layout_dir,sce_lane)/6_final.odb
+ECO_START_SDC := $(call layout_dir,sce_lane)/6_final.sdc
+ECO_TOP       := $(call layout_dir,sce_top)
+ECO_ARRAY     := $(call layout_dir,sce_mac)
+
+.PHONY: eco eco-rtl eco-synth eco-lane eco-clean
+
+# PATCHED RTL
+# Fuzz is refused, so a hunk whose context no longer matches the frozen RTL fails
+# here instead of landing in the wrong place.
+eco-rtl: $(ECO_RTL)/.patched
+
+$(ECO_RTL)/.patched: $(ECO_PATCH) $(ECO_RTL_FILES)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_RTL)
+	patch -p1 -d $(ECO_BUILD) --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $(ECO_PATCH) \
+	  || { rm -rf $(ECO_RTL); echo "$(ECO_PATCH) does not apply to rtl/"; exit 1; }
+	touch $@
+
+# PATCHED LANE SYNTHESIS
+# With its inner stages, which guide the equivalence check of the change
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_RTL)/.patched tools/synth.tcl tools/synth.mk constraints/sce_lane_func.sdc
+	$(MAKE) --no-print-directory -f tools/synth.mk $@ \
+	  SYNTH_BUILD=$(ECO_BUILD)/synth SYNTH_RTL_sce_lane="$(ECO_LANE_RTL)" SYNTH_STAGES=1
+
+# LAYOUT STAGES OF THE CHANGE
+# In ECO_LANE, in the style of the frozen flow: a stage reruns only when the
+# content of its inputs changes. stages/STAGE.inputs holds a digest of the
+# previous stage's digest, the stage's scripts and other inputs and its
+# settings; stages/STAGE.done the digest that its results were built from.
+# The first stage counts the frozen lane by the digest of its final stage.
+#
+#   target   scan record of the start; the patched netlist with the start's
+#            scan flops and chains, new registers on spare flops
+#   netlist  the start takes the target's function; new parity trees on the
+#            spare XOR2 gates (eco_1_netlist.odb, eco_changes.tsv)
+#   place    new cells legalized, every other cell locked (eco_2_place.odb)
+#   route    detailed route of the open nets (eco_3_route.odb)
+#   repair   setup and hold at both corners on extracted wires, fill
+#            (5_route.odb)
+#   final    the frozen flow's final stage: 6_final.odb, .def, .v, .spef, .gds
+#   abstract LEF and a Liberty view per corner, as for the frozen lane
+#   equiv    the final netlist proved equal to the patched RTL
+#   top      the frozen top read over the changed lane's abstract and
+#            written to ECO_BUILD/sce_top, the array's views beside it, and
+#            the top's GDS merged with the changed lane
+eco_stamp = $(ECO_LANE)/stages/$(1)
+
+ECO_INPUTS_target   = $(call layout_stamp,sce_lane,final).done $(ECO_START_SDC) $(ECO_NETLIST) \
+	flow/sce_lane/config.mk flow/scripts/eco_scan.tcl flow/scripts/eco_target.tcl
+ECO_INPUTS_netlist  = flow/scripts/eco_netlist.tcl
+ECO_INPUTS_place    = flow/scripts/eco_place.tcl
+ECO_INPUTS_route    = flow/scripts/eco_route.tcl
+ECO_INPUTS_repair   = flow/scripts/eco_repair.tcl
+ECO_INPUTS_final    = flow/scripts/report_stage.tcl
+ECO_INPUTS_abstract = flow/scripts/write_abstract.tcl constraints/sce_lane_func.sdc
+ECO_INPUTS_equiv    = tools/equiv_job.yaml scripts/ci_netlist.tcl designs/sce_lane_eco.json $(ECO_LANE_RTL)
+ECO_INPUTS_top      = $(call layout_stamp,sce_top,final).done $(call layout_stamp,sce_mac,abstract).done \
+	flow/sce_top/config.mk flow/scripts/eco_top.tcl
+
+# $(1) stage, $(2) previous stage. The recipe is eco_recipe_STAGE, and the
+# flow's own macros find ECO_LANE through LAYOUT_BUILD, which the frozen
+# levels' targets must not inherit.
+define ECO_STAGE
+$(call eco_stamp,$(1)).inputs: $(if $(2),$(call eco_stamp,$(2)).done) $(ECO_INPUTS_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(if $(2),$(call eco_stamp,$(2)).done) $(ECO_INPUTS_$(1)) /dev/null; \
+	  echo '$$(ECO_SETTINGS_$(1))'; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call eco_stamp,$(1)).done: private LAYOUT_BUILD = $(ECO_BUILD)
+$(call eco_stamp,$(1)).done: $(call eco_stamp,$(1)).inputs
+	@if cmp -s $$< $$@; then touch $$@; echo "eco $(1): inputs unchanged"; else \
+	  echo "eco $(1)"; $$(eco_recipe_$(1)) && cp $$< $$@; fi
+
+.PHONY: eco-$(1)
+eco-$(1): $(call eco_stamp,$(1)).done
+endef
+
+$(eval $(call ECO_STAGE,target,))
+$(eval $(call ECO_STAGE,netlist,target))
+$(eval $(call ECO_STAGE,place,netlist))
+$(eval $(call ECO_STAGE,route,place))
+$(eval $(call ECO_STAGE,repair,route))
+$(eval $(call ECO_STAGE,final,repair))
+$(eval $(call ECO_STAGE,abstract,final))
+$(eval $(call ECO_STAGE,equiv,final))
+$(eval $(call ECO_STAGE,top,abstract))
+
+$(ECO_LANE_RTL): $(ECO_RTL)/.patched ;
+
+include tools/eco.mk
+
+# The changed lane through its abstract, and its equivalence with the patched RTL
+eco-lane: eco-abstract eco-equiv
+eco: eco-lane eco-top
+
+eco-clean:
+	rm -rf $(ECO_BUILD)
+
+# SIGN-OFF
+# make signoff builds the change after the frozen levels and signs off the
+# changed lane, then the frozen top on the changed lane's views.
+SIGNOFF_CONFIGS_EXTRA = sce_lane_eco sce_top_eco
+signoff: eco eco-tb
+
+# PATCHED TESTBENCH
+# The bench, its SRAM model and the reference model are patched in copies beside the
+# patched RTL, so the frozen bench still runs from its own files. The parity run's
+# cases are generated there.
+ECO_TB_PATCH    := eco/parity_tb.patch
+ECO_MODEL_PATCH := eco/parity_model.patch
+ECO_TB          := $(ECO_BUILD)/tb
+ECO_CASES       := $(ECO_BUILD)/tests/cases
+ECO_TB_FILES    := $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py tests/cases/generate.py))
+
+.PHONY: eco-tb eco-bench eco-bench-build eco-bench-run
+
+eco-tb: $(ECO_TB)/.patched
+
+$(ECO_TB)/.patched: $(ECO_TB_PATCH) $(ECO_MODEL_PATCH) $(ECO_TB_FILES)
+	rm -rf $(ECO_TB) $(ECO_BUILD)/model $(ECO_BUILD)/tests
+	mkdir -p $(ECO_BUILD)/model $(ECO_CASES)
+	cp -r tb $(ECO_TB)
+	cp model/*.py $(ECO_BUILD)/model/
+	cp tests/cases/generate.py $(ECO_CASES)/
+	for file in $(ECO_MODEL_PATCH) $(ECO_TB_PATCH); do \
+	  patch -p1 -d $(ECO_BUILD) --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$file \
+	    || { rm -rf $(ECO_TB); echo "$$file does not apply to the bench"; exit 1; }; \
+	done
+	python3 $(ECO_CASES)/generate_parity.py $(ECO_CASES)
+	touch $@
+
+# PATCHED BENCH RUNS
+# Every run of the frozen bench, then the parity run. ECO_BENCH_RTL=rtl runs the patched
+# bench on the frozen RTL, where the parity run must fail.
+ifndef BENCH_RUNS
+include tb/bench.mk
+endif
+
+ECO_BENCH_BUILD  ?= $(ECO_BUILD)/bench
+ECO_BENCH_RTL    ?= $(ECO_RTL)
+ECO_BENCH_BINARY := $(ECO_BENCH_BUILD)/obj/Vsce_tb
+ECO_BENCH_RUNS   := $(BENCH_RUNS) parity
+
+BENCH_ARGS_parity := +test=parity +cases=$(ECO_CASES) +sram_fill=7
+
+ECO_BENCH_SOURCES := $(ECO_TB)/.patched \
+  $(if $(filter $(ECO_RTL),$(ECO_BENCH_RTL)),$(ECO_RTL)/.patched,$(wildcard $(ECO_BENCH_RTL)/*/*.sv))
+
+# The file list is rewritten only when it changes, so that a switch of ECO_BENCH_RTL
+# rebuilds the bench and a repeated call does not.
+$(ECO_BENCH_BUILD)/sce_tb.f: $(ECO_BENCH_SOURCES) FORCE
+	mkdir -p $(ECO_BENCH_BUILD)
+	sed -e 's#^-y rtl/#-y $(ECO_BENCH_RTL)/#' -e 's#^tb/#$(ECO_TB)/#' $(ECO_TB)/sce_tb.f > $@.new
+	echo +incdir+$(ECO_TB) >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BENCH_BINARY): $(ECO_BENCH_BUILD)/sce_tb.f $(ECO_BENCH_SOURCES)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module sce_tb \
+	  -f $< -Mdir $(ECO_BENCH_BUILD)/obj --build-jobs $(BENCH_THREADS) > $(ECO_BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(ECO_BENCH_BUILD)/build.log; exit 1; }
+
+eco-bench-build: $(ECO_BENCH_BINARY)
+
+eco-bench: eco-bench-build
+	@mkdir -p $(ECO_BENCH_BUILD)/logs; failed=0; \
+	for entry in $(foreach run,$(ECO_BENCH_RUNS),"$(run) $(BENCH_ARGS_$(run))"); do \
+	  set -- $$entry; run=$$1; shift; \
+	  log=$(ECO_BENCH_BUILD)/logs/$$run.log; start=$$(date +%s.%N); \
+	  $(ECO_BENCH_BINARY) $$* +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-12s %-5s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep -h '^FIGURE' $$log)"; \
+	done; \
+	echo "$$(( $(words $(ECO_BENCH_RUNS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# make eco-bench-run RUN=parity
+eco-bench-run: eco-bench-build
+	$(ECO_BENCH_BINARY) $(BENCH_ARGS_$(RUN)) +period_ns=$(BENCH_PERIOD)
+
+FORCE:
