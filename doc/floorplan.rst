@@ -622,3 +622,52 @@ DEF and the flow's settings. It fails on any of:
 The check was seen to fail on a placed lane whose K0 had been turned from MY
 to R0 in the DEF (``orientation:u_k0.u_macro``), and to pass on the same lane
 as placed.
+
+ECO plan
+--------
+
+The parity change (plan, Late change: key-bank parity) is taken on the frozen lane's
+routed database, and the top's layout stays as it is. The patched RTL is synthesized
+again, and the router's netlist update gives every register, macro pin and port the
+function of the new netlist while it keeps all logic whose nets it proves equal, so
+only the change itself is added. Scan flops, chains and register names stay as they
+are, and ``spare_flag`` stays the same scan cell in the same place with a new D input.
+New cells are legalized with every other cell locked, the touched nets are routed
+again incrementally, and setup and hold are repaired at the slow and the fast corner.
+
+What changes:
+
+- Writer: bit 63 of the key write register takes the parity of the entry's fields,
+  a tree of 37 inputs (the other bits are constant 0).
+- Probe engine: each bank's 64-bit read feeds a 64-input check tree. Failures latch
+  in ``issue_failed`` and ``compare_failed`` and turn a finished search into a miss,
+  which reaches the context hit flags, the response issue and the F0 read enable.
+- Gather: two ``center_paired`` registers and the zero pair for a center whose
+  searches all failed.
+- Status: ``spare_flag`` takes ``parity_error``.
+
+Spares used:
+
+- 160 of the 192 spare XOR2 gates: the two check trees took 124 of the probe group's
+  128, and the writer's tree 32 of the writer group's 64 and 4 of the probe group's.
+  Each tree keeps one of its own synthesized cells at its output.
+- The four spare flops of the probe group hold ``compare_failed`` and
+  ``issue_failed`` of both banks. The two ``center_paired`` flops are new cells on
+  the clock tree's nearest leaf, since no spare flop stands by the gather.
+- The 17 tie cells of the used spares are removed, and 7 gates that the change leaves
+  unread are swept.
+
+The ECO's own targets, judged by sign-off's ``[frozen]`` figures:
+
+======================= ============== ========================================
+Figure                  Target         Reason
+======================= ============== ========================================
+cells added             at most 100    about 90 gates beyond the spares
+cells of the start      at most 2      repair may widen a buffer in its row
+moved
+nets routed again       at most 1,000  about 5% of the lane's 21,800 nets
+======================= ============== ========================================
+
+Outline, pins, pin order and ports are unchanged. Six new registers (the four spare
+flops and the two ``center_paired`` flops) are on no scan chain, since the chains
+are kept as frozen.

@@ -455,6 +455,11 @@ ECO plan). From the ECO on, the lane behaves as follows:
   already stops at the last entry, so such a probe does not occur.
 - Entry reads by the sequencer and the drain are checked and reported too, and their
   data is used as read.
-- Each cycle with a failing read makes ``stat_spare`` high for one cycle, one cycle
-  later. The top ORs the four lanes' ``stat_spare`` into the sticky STATUS.PARITY bit.
+- A search that ends with a failed read, and a failing entry read of the sequencer or
+  the drain, make ``stat_spare`` high for one cycle, one cycle later. The top ORs the
+  four lanes' ``stat_spare`` into the sticky STATUS.PARITY bit.
+- A center whose searches all end as misses would send no pair to the multiply array,
+  which starts a center's sums at its first pair. The gather then sends one pair of
+  zero features (tap 13) ahead of the center's end marker, so the center's result is
+  its bias alone, as the reference model gives.
 - The check costs no cycle, so the throughput is unchanged.
