@@ -4,11 +4,12 @@
 
 CHECK_SIM      ?= poppy
 CHECK_SIM_SEED ?= 1
+CHECK_RESET_LIST ?= tests/scan/reset_tb.f
 
 .PHONY: check-reset
 check-reset:
 	@mkdir -p $(CHECK_BUILD)/reset
-	@$(CHECK_SIM) sim -f tests/scan/reset_tb.f --top reset_tb --seed $(CHECK_SIM_SEED) \
+	@$(CHECK_SIM) sim -f $(CHECK_RESET_LIST) --top reset_tb --seed $(CHECK_SIM_SEED) \
 	  --threads $(CHECK_THREADS) --cache $(CHECK_BUILD)/reset/cache $(CHECK_RESET_ARGS) \
 	  > $(CHECK_BUILD)/reset/reset.log 2>&1; code=$$?; \
 	grep -h '^\(PASS\|FAIL\) reset' $(CHECK_BUILD)/reset/reset.log || tail -5 $(CHECK_BUILD)/reset/reset.log; \
