@@ -46,6 +46,7 @@ signoff: synth layout-final handoff
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed=1; \
+	$(foreach target,$(CHECKS_EXTRA),$(MAKE) --no-print-directory $(target) || failed=1;) \
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS

@@ -205,3 +205,25 @@ eco-bench-run: eco-bench-build
 	$(ECO_BENCH_BINARY) $(BENCH_ARGS_$(RUN)) +period_ns=$(BENCH_PERIOD)
 
 FORCE:
+
+# PROJECT CHECKS ON THE CHANGE
+# Scan shift, the four-state reset check, the IR sum and flat timing on the changed
+# lane, with the array and the top as they are. IR and flat timing read the whole
+# sign-off runs of sce_lane_eco and sce_top_eco.
+ECO_CHECKS := $(ECO_BUILD)/checks
+ECO_CHECK_SETTINGS := CHECK_BUILD=$(ECO_CHECKS) CHECK_DEF_sce_lane=$(ECO_BUILD)/sce_lane/6_final.def \
+	CHECK_SIGNOFF_sce_lane=build/signoff/sce_lane_eco CHECK_SIGNOFF_sce_top=build/signoff/sce_top_eco \
+	CHECK_RESET_LIST=$(ECO_CHECKS)/reset_tb.f
+
+.PHONY: checks-eco
+checks-eco: eco-rtl
+	@mkdir -p $(ECO_CHECKS)
+	@sed -e 's#^-y rtl/#-y $(ECO_RTL)/#' tests/scan/reset_tb.f > $(ECO_CHECKS)/reset_tb.f
+	@failed=0; \
+	for target in check-scan-sce_lane check-scan-sce_top check-reset check-ir check-flat; do \
+	  $(MAKE) --no-print-directory $$target $(ECO_CHECK_SETTINGS) || { failed=$$((failed + 1)); echo "$$target failed"; }; \
+	done; \
+	echo "change: $$(( 5 - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+CHECKS_EXTRA = checks-eco
