@@ -120,3 +120,36 @@ something are beside this file.
      - 0
      - 68.0% of the strip
      - ``signoff-frozen.rst``
+   * - signoff-closure
+     - fc4bc7a
+     - sce_lane
+     - whole sign-off, PASS
+     - +22.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 52.1% (54.9% routed)
+     - ``signoff-closure.rst``
+   * - signoff-closure
+     - fc4bc7a
+     - sce_mac
+     - whole sign-off, PASS
+     - +34.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 54.8% (57.6% routed)
+     - ``signoff-closure.rst``
+   * - signoff-closure
+     - fc4bc7a
+     - sce_top
+     - whole sign-off, PASS
+     - +33.8
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 68.1% of the strip
+     - ``signoff-closure.rst``

@@ -26,16 +26,16 @@ sce_mac,synth_cells,18001
 sce_mac,timed_endpoints,21674
 sce_mac,wire_length_um,170931
 sce_top,bench_cycles_per_voxel,20.66
-sce_top,cell_area_um2,2400.82
+sce_top,cell_area_um2,2483.85
 sce_top,core_area_um2,22078.6
 sce_top,die_area_um2,92250.9
-sce_top,excepted_endpoints,1291
-sce_top,exceptions,9
-sce_top,hold_slack_ns,0.007187
+sce_top,excepted_endpoints,608
+sce_top,exceptions,8
+sce_top,hold_slack_ns,0.002129
 sce_top,max_delays_ns,5.444
 sce_top,period_ns,0.889
-sce_top,power_mw,148.536
-sce_top,setup_slack_ns,0.063282
-sce_top,synth_cells,11007
-sce_top,timed_endpoints,16251
-sce_top,wire_length_um,382883
+sce_top,power_mw,148.737
+sce_top,setup_slack_ns,0.033813
+sce_top,synth_cells,11148
+sce_top,timed_endpoints,16250
+sce_top,wire_length_um,405468
