@@ -24,7 +24,9 @@ Clocks and timing
 - Port budgets count from the mean clock arrival at the block's registers. The chip's
   clock tree must therefore deliver ``clk`` and ``axi_clk`` to the block's pins early
   by the block's own insertion delay, which the delivered Liberty view states. The
-  budgets document sets a limit of 320 ps at the slow corner for the top's insertion.
+  budgets document sets a limit of 320 ps at the slow corner for the top's insertion,
+  and the signed-off top has 276 ps at SS, 208 ps at TT and 172 ps at FF, with 14 ps
+  of skew (run ``signoff-closure``).
 - The scratchpad channels have 578 ps of the period outside the block, on inputs and
   outputs alike; AXI and ``irq`` have half of the ``axi_clk`` period outside.
 
