@@ -70,3 +70,9 @@ the shift mode. These views are estimates in two ways, which the budgets documen
 explains: the SRAMs have a typical view only, which stands in at every corner with a
 10% derate, and the top's own timing reads the partitions through their abstracts.
 Flat timing of the whole hierarchy is part of ``make checks``.
+
+For the key-bank parity change, ``make handoff`` also fills ``build/handoff/eco``: the
+changed lane's GDS, netlist, SPEF, LEF, Liberty at three corners and SDC, and the
+top's GDS merged with the changed lane. The top's own layout, netlist, parasitics and
+constraints are unchanged by the change. The top's abstract has not been written
+again over the changed lane's views; the frozen top's abstract stands for both.

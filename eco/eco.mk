@@ -227,3 +227,19 @@ checks-eco: eco-rtl
 	test $$failed -eq 0
 
 CHECKS_EXTRA = checks-eco
+
+# HAND-OFF VIEWS OF THE CHANGE
+# The changed lane's views, and the top's GDS merged with it. The top's own netlist,
+# parasitics and constraints are the frozen ones, since its layout did not change.
+.PHONY: handoff-eco
+handoff-eco: eco
+	@mkdir -p $(HANDOFF)/eco/sce_lane $(HANDOFF)/eco/sce_top
+	@cp $(ECO_BUILD)/sce_lane/6_final.gds $(ECO_BUILD)/sce_lane/6_final.v $(ECO_BUILD)/sce_lane/6_final.spef \
+	  $(ECO_BUILD)/sce_lane/abstract/sce_lane.lef $(ECO_BUILD)/sce_lane/abstract/sce_lane_slow.lib \
+	  $(ECO_BUILD)/sce_lane/abstract/sce_lane_typical.lib $(ECO_BUILD)/sce_lane/abstract/sce_lane_fast.lib \
+	  constraints/sce_lane_func.sdc constraints/sce_lane_shift.sdc $(HANDOFF)/eco/sce_lane/
+	@cp $(ECO_BUILD)/sce_top/6_final.gds $(ECO_BUILD)/sce_top/6_final.v build/sce_top/6_final.spef \
+	  constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(HANDOFF)/eco/sce_top/
+	@for level in sce_lane sce_top; do echo "eco/$$level: $$(ls $(HANDOFF)/eco/$$level | tr '\n' ' ')"; done
+
+handoff: handoff-eco
