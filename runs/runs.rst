@@ -153,3 +153,25 @@ something are beside this file.
      - 0
      - 68.1% of the strip
      - ``signoff-closure.rst``
+   * - eco-parity
+     - 42bd2ba
+     - sce_lane_eco
+     - whole sign-off, PASS
+     - +17.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 52.1% at the floorplan (ECO)
+     - ``eco-parity.rst``
+   * - eco-parity
+     - 42bd2ba
+     - sce_top_eco
+     - whole sign-off, PASS
+     - +33.8
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 68.1% of the strip
+     - ``eco-parity.rst``
