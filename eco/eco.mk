@@ -186,19 +186,7 @@ $(ECO_BENCH_BINARY): $(ECO_BENCH_BUILD)/sce_tb.f $(ECO_BENCH_SOURCES)
 eco-bench-build: $(ECO_BENCH_BINARY)
 
 eco-bench: eco-bench-build
-	@mkdir -p $(ECO_BENCH_BUILD)/logs; failed=0; \
-	for entry in $(foreach run,$(ECO_BENCH_RUNS),"$(run) $(BENCH_ARGS_$(run))"); do \
-	  set -- $$entry; run=$$1; shift; \
-	  log=$(ECO_BENCH_BUILD)/logs/$$run.log; start=$$(date +%s.%N); \
-	  $(ECO_BENCH_BINARY) $$* +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
-	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
-	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-12s %-5s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep -h '^FIGURE' $$log)"; \
-	done; \
-	echo "$$(( $(words $(ECO_BENCH_RUNS)) - failed )) passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call bench_loop,$(ECO_BENCH_BINARY),+verilator+quiet +period_ns=$(BENCH_PERIOD),$(ECO_BENCH_RUNS),$(ECO_BENCH_BUILD))
 
 # make eco-bench-run RUN=parity
 eco-bench-run: eco-bench-build

@@ -35,21 +35,24 @@ $(BENCH_BINARY): $(BENCH_SOURCES) | $(BENCH_BUILD)
 
 bench-build: $(BENCH_BINARY)
 
-# One log per run in $(BENCH_BUILD)/logs, and a line per run with its time
-bench: bench-build
-	@mkdir -p $(BENCH_BUILD)/logs; failed=0; \
-	for entry in $(foreach run,$(BENCH_RUNS),"$(run) $(BENCH_ARGS_$(run))"); do \
+# Runs $(3) one after another, each with its BENCH_ARGS after command $(1) and the
+# suffix $(2), with one log per run in $(4)/logs and a line per run with its time.
+bench_loop = mkdir -p $(4)/logs; failed=0; \
+	for entry in $(foreach run,$(3),"$(run) $(BENCH_ARGS_$(run))"); do \
 	  set -- $$entry; run=$$1; shift; \
-	  log=$(BENCH_BUILD)/logs/$$run.log; start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$* +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	  log=$(4)/logs/$$run.log; start=$$(date +%s.%N); \
+	  $(1) $$* $(2) > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-12s %-5s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep -h '^FIGURE' $$log)"; \
 	done; \
-	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
+	echo "$$(( $(words $(3)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+bench: bench-build
+	@$(call bench_loop,$(BENCH_BINARY),+verilator+quiet +period_ns=$(BENCH_PERIOD),$(BENCH_RUNS),$(BENCH_BUILD))
 
 # make bench-run RUN=swap
 bench-run: bench-build
