@@ -203,15 +203,17 @@ ECO_CHECK_SETTINGS := CHECK_BUILD=$(ECO_CHECKS) CHECK_DEF_sce_lane=$(ECO_BUILD)/
 	CHECK_SIGNOFF_sce_lane=build/signoff/sce_lane_eco CHECK_SIGNOFF_sce_top=build/signoff/sce_top_eco \
 	CHECK_RESET_LIST=$(ECO_CHECKS)/reset_tb.f
 
+ECO_CHECK_TARGETS := check-scan-sce_lane check-scan-sce_top check-reset check-ir check-flat
+
 .PHONY: checks-eco
 checks-eco: eco-rtl
 	@mkdir -p $(ECO_CHECKS)
 	@sed -e 's#^-y rtl/#-y $(ECO_RTL)/#' tests/scan/reset_tb.f > $(ECO_CHECKS)/reset_tb.f
 	@failed=0; \
-	for target in check-scan-sce_lane check-scan-sce_top check-reset check-ir check-flat; do \
+	for target in $(ECO_CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target $(ECO_CHECK_SETTINGS) || { failed=$$((failed + 1)); echo "$$target failed"; }; \
 	done; \
-	echo "change: $$(( 5 - failed )) passed, $$failed failed"; \
+	echo "change: $$(( $(words $(ECO_CHECK_TARGETS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 CHECKS_EXTRA = checks-eco
