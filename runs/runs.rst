@@ -120,6 +120,18 @@ something are beside this file.
      - 0
      - 68.0% of the strip
      - ``signoff-frozen.rst``
+   * - signoff-closure, first attempt
+     - efb6de1
+     - all
+     - whole sign-off PASS at each level; make checks FAIL (four-state reset check
+       could not compile the new bypass cells)
+     - +22.8, +34.8, +33.8
+     - 0
+     - +8.4, +8.1, +2.1
+     - 0
+     - 0
+     - as below
+     - ``signoff-closure.rst``
    * - signoff-closure
      - fc4bc7a
      - sce_lane
