@@ -43,6 +43,9 @@ eco_recipe_top      = { mkdir -p $(ECO_BUILD)/sce_top/logs $(ECO_BUILD)/sce_mac/
 	  || { tail -20 $(ECO_BUILD)/sce_top/logs/eco_top.log; exit 1; }; } && \
 	$(call layout_orfs,sce_top,do-gds) > $(ECO_BUILD)/sce_top/logs/eco_gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/sce_top/logs/eco_gds.log; exit 1; }; }
+eco_recipe_top_abstract = { cp $(ECO_TOP)/6_final.spef $(ECO_BUILD)/sce_top/ && \
+	$(call layout_recipe_abstract,sce_top) > $(ECO_BUILD)/sce_top/logs/eco_abstract.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/sce_top/logs/eco_abstract.log; exit 1; }; }
 
 # EQUIVALENCE
 # eqcheck proves the changed lane's final netlist equal to the patched RTL, as

@@ -82,7 +82,7 @@ LAYOUT_SECTIONS_cts       := CLOCK TREE
 LAYOUT_SECTIONS_grt       := ROUTING
 LAYOUT_SECTIONS_route     :=
 LAYOUT_SECTIONS_final     := FINISH
-LAYOUT_SECTIONS_abstract  :=
+LAYOUT_SECTIONS_abstract  := ABSTRACT
 
 # $(1) config.mk, $(2) section names: that text, then every script it names
 layout_section = section=$$(awk -v want='$(2)' \
