@@ -66,13 +66,17 @@ Hand-off views
 ``make handoff`` collects, for each level in ``build/handoff/LEVEL``: the GDS, the
 netlist, the SPEF, the abstract LEF, Liberty views at the slow, typical and fast
 corners (each written in a session of its own), and the SDC of the functional and
-the shift mode. These views are estimates in two ways, which the budgets document
+the shift mode. Each of the top's views reads the partitions' views of its own
+corner. Before this was so, the top's typical and fast views read the partitions'
+slow views, and the fast view's slowest clock-to-output was 486 ps in place of
+364 ps, which would have hidden hold misses at the chip (see the record of the
+release run). These views are estimates in two ways, which the budgets document
 explains: the SRAMs have a typical view only, which stands in at every corner with a
 10% derate, and the top's own timing reads the partitions through their abstracts.
 Flat timing of the whole hierarchy is part of ``make checks``.
 
 For the key-bank parity change, ``make handoff`` also fills ``build/handoff/eco``: the
 changed lane's GDS, netlist, SPEF, LEF, Liberty at three corners and SDC, and the
-top's GDS merged with the changed lane. The top's own layout, netlist, parasitics and
-constraints are unchanged by the change. The top's abstract has not been written
-again over the changed lane's views; the frozen top's abstract stands for both.
+top's GDS merged with the changed lane, with the top's LEF and Liberty at three
+corners written again over the changed lane's views of each corner. The top's own
+layout, netlist, parasitics and constraints are unchanged by the change.

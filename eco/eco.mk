@@ -66,6 +66,9 @@ $(ECO_NETLIST): $(ECO_RTL)/.patched tools/synth.tcl tools/synth.mk constraints/s
 #   top      the frozen top read over the changed lane's abstract and
 #            written to ECO_BUILD/sce_top, the array's views beside it, and
 #            the top's GDS merged with the changed lane
+#   top_abstract  the top's LEF and a Liberty view per corner over the
+#            changed lane's and the array's views of that corner, from the
+#            frozen top's parasitics, for chip integration
 eco_stamp = $(ECO_LANE)/stages/$(1)
 
 ECO_INPUTS_target   = $(call layout_stamp,sce_lane,final).done $(ECO_START_SDC) $(ECO_NETLIST) \
@@ -79,6 +82,8 @@ ECO_INPUTS_abstract = flow/scripts/write_abstract.tcl constraints/sce_lane_func.
 ECO_INPUTS_equiv    = tools/equiv_job.yaml scripts/ci_netlist.tcl designs/sce_lane_eco.json $(ECO_LANE_RTL)
 ECO_INPUTS_top      = $(call layout_stamp,sce_top,final).done $(call layout_stamp,sce_mac,abstract).done \
 	flow/sce_top/config.mk flow/scripts/eco_top.tcl
+ECO_INPUTS_top_abstract = $(call layout_stamp,sce_top,final).done flow/scripts/write_abstract.tcl \
+	constraints/sce_top_func.sdc
 
 # $(1) stage, $(2) previous stage. The recipe is eco_recipe_STAGE, and the
 # flow's own macros find ECO_LANE through LAYOUT_BUILD, which the frozen
@@ -108,6 +113,7 @@ $(eval $(call ECO_STAGE,final,repair))
 $(eval $(call ECO_STAGE,abstract,final))
 $(eval $(call ECO_STAGE,equiv,final))
 $(eval $(call ECO_STAGE,top,abstract))
+$(eval $(call ECO_STAGE,top_abstract,top))
 
 $(ECO_LANE_RTL): $(ECO_RTL)/.patched ;
 
@@ -115,7 +121,7 @@ include tools/eco.mk
 
 # The changed lane through its abstract, and its equivalence with the patched RTL
 eco-lane: eco-abstract eco-equiv
-eco: eco-lane eco-top
+eco: eco-lane eco-top eco-top_abstract
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
@@ -219,8 +225,9 @@ checks-eco: eco-rtl
 CHECKS_EXTRA = checks-eco
 
 # HAND-OFF VIEWS OF THE CHANGE
-# The changed lane's views, and the top's GDS merged with it. The top's own netlist,
-# parasitics and constraints are the frozen ones, since its layout did not change.
+# The changed lane's views, the top's GDS merged with it and the top's views written
+# over it. The top's own netlist, parasitics and constraints are the frozen ones,
+# since its layout did not change.
 .PHONY: handoff-eco
 handoff-eco: eco
 	@mkdir -p $(HANDOFF)/eco/sce_lane $(HANDOFF)/eco/sce_top
@@ -229,6 +236,8 @@ handoff-eco: eco
 	  $(ECO_BUILD)/sce_lane/abstract/sce_lane_typical.lib $(ECO_BUILD)/sce_lane/abstract/sce_lane_fast.lib \
 	  constraints/sce_lane_func.sdc constraints/sce_lane_shift.sdc $(HANDOFF)/eco/sce_lane/
 	@cp $(ECO_BUILD)/sce_top/6_final.gds $(ECO_BUILD)/sce_top/6_final.v build/sce_top/6_final.spef \
+	  $(ECO_BUILD)/sce_top/abstract/sce_top.lef $(ECO_BUILD)/sce_top/abstract/sce_top_slow.lib \
+	  $(ECO_BUILD)/sce_top/abstract/sce_top_typical.lib $(ECO_BUILD)/sce_top/abstract/sce_top_fast.lib \
 	  constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(HANDOFF)/eco/sce_top/
 	@for level in sce_lane sce_top; do echo "eco/$$level: $$(ls $(HANDOFF)/eco/$$level | tr '\n' ' ')"; done
 

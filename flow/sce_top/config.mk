@@ -71,3 +71,11 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/scripts/top_final.tcl
+
+# ABSTRACT
+# Each corner's timing view of the top is written over the partitions' views
+# of the same corner, so that its fast view carries no slow delay of a lane
+# or the array. The other stages read the slow views as above.
+ifdef ABSTRACT_CORNER
+export ADDITIONAL_LIBS = $(foreach block,$(PARTITIONS),$(LAYOUT_BUILD)/$(block)/abstract/$(block)_$(ABSTRACT_CORNER).lib)
+endif

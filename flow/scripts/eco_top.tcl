@@ -1,7 +1,8 @@
 # TOP ON THE CHANGED LANE
 # The frozen top's layout read over the changed lane's abstract: a pin that
 # the lane lost or moved off its LEF stops the read. The top's cells and
-# wires are written back as they are.
+# wires are written back as they are, and the database serves the top's
+# timing views over the changed lane.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -23,3 +24,4 @@ foreach inst [$block getInsts] {
 }
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
+write_db $::env(RESULTS_DIR)/6_final.odb
