@@ -73,10 +73,10 @@ eco_stamp = $(ECO_LANE)/stages/$(1)
 
 ECO_INPUTS_target   = $(call layout_stamp,sce_lane,final).done $(ECO_START_SDC) $(ECO_NETLIST) \
 	flow/sce_lane/config.mk flow/scripts/eco_scan.tcl flow/scripts/eco_target.tcl
-ECO_INPUTS_netlist  = flow/scripts/eco_netlist.tcl
-ECO_INPUTS_place    = flow/scripts/eco_place.tcl
-ECO_INPUTS_route    = flow/scripts/eco_route.tcl
-ECO_INPUTS_repair   = flow/scripts/eco_repair.tcl
+ECO_INPUTS_netlist  = flow/scripts/eco_netlist.tcl flow/scripts/eco_util.tcl
+ECO_INPUTS_place    = flow/scripts/eco_place.tcl flow/scripts/eco_open.tcl
+ECO_INPUTS_route    = flow/scripts/eco_route.tcl flow/scripts/eco_open.tcl
+ECO_INPUTS_repair   = flow/scripts/eco_repair.tcl flow/scripts/eco_open.tcl flow/scripts/eco_util.tcl
 ECO_INPUTS_final    = flow/scripts/report_stage.tcl
 ECO_INPUTS_abstract = flow/scripts/write_abstract.tcl constraints/sce_lane_func.sdc
 ECO_INPUTS_equiv    = tools/equiv_job.yaml scripts/ci_netlist.tcl designs/sce_lane_eco.json $(ECO_LANE_RTL)

@@ -7,16 +7,7 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc pins_of { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source [file dirname [info script]]/eco_util.tcl
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -40,7 +31,7 @@ foreach inst [$block getInsts] {
 set start_pins [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] == "SIGNAL" } {
-    dict set start_pins [$net getName] [pins_of $net]
+    dict set start_pins [$net getName] [pins_of $net 1]
   }
 }
 
@@ -391,7 +382,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if { [dict exists $start_pins $name] && [dict get $start_pins $name] eq [pins_of $net] } {
+  if { [dict exists $start_pins $name] && [dict get $start_pins $name] eq [pins_of $net 1] } {
     continue
   }
   puts $record "net\t$name"

@@ -1,11 +1,8 @@
 # NEW CELLS INTO ROWS
 # Every cell of the start is locked while the new ones are legalized, so
 # that only new cells move. The fillers go now and come back after repair.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_1_netlist.odb
-read_sdc $::env(ECO_SDC)
-source $::env(LAYER_PARASITICS_FILE)
+set eco_db eco_1_netlist.odb
+source [file dirname [info script]]/eco_open.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 

@@ -2,11 +2,8 @@
 # Setup and hold at both corners on the extracted wires, with the level's
 # hold margin; repair cells are legalized with every other cell locked, the
 # nets that changed are routed again, and the fillers come back.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_3_route.odb
-read_sdc $::env(ECO_SDC)
-source $::env(LAYER_PARASITICS_FILE)
+set eco_db eco_3_route.odb
+source [file dirname [info script]]/eco_open.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -24,13 +21,7 @@ proc report_slack { label } {
     $label [worst max slow] [worst min fast] [worst min slow]]
 }
 
-proc pins_of { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
+source [file dirname [info script]]/eco_util.tcl
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X

@@ -1,11 +1,8 @@
 # DETAILED ROUTE
 # Wires that were not taken off stay. The router routes the open nets and
 # may shift neighbours to make way.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_2_place.odb
-read_sdc $::env(ECO_SDC)
-source $::env(LAYER_PARASITICS_FILE)
+set eco_db eco_2_place.odb
+source [file dirname [info script]]/eco_open.tcl
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
