@@ -7,7 +7,7 @@ BENCH_PERIOD  ?= 0.889
 BENCH_THREADS ?= 4
 BENCH_BINARY  := $(BENCH_BUILD)/obj/Vsce_tb
 
-BENCH_RUNS := workload random1 random2 registers swap core_reset axi_reset edges wall sequence errors
+BENCH_RUNS := workload random1 random2 registers swap core_reset axi_reset edges wall sequence errors array_stall
 
 BENCH_ARGS_workload   := +test=workload
 BENCH_ARGS_random1    := +test=random +seed=1
@@ -20,6 +20,9 @@ BENCH_ARGS_edges      := +test=edges
 BENCH_ARGS_wall       := +test=wall
 BENCH_ARGS_sequence   := +test=sequence
 BENCH_ARGS_errors     := +test=errors
+
+# The stall plusarg is read by a check bound into the top, which the sign-off bench leaves out.
+BENCH_ARGS_array_stall := +test=sequence +array_stall=10
 
 BENCH_SOURCES := tb/sce_tb.f $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv)
 

@@ -10,3 +10,4 @@ tb/models/INVx1_ASAP7_75t_R.sv
 tb/models/AO22x1_ASAP7_75t_R.sv
 tb/sce_tb.sv
 tb/lane_checks.sv
+tb/mac_checks.sv
