@@ -635,12 +635,14 @@ module sce_tb;
   end
 
   // AXI MASTER
-  // Orders: 0 address and data together, 1 address three cycles ahead, 2 data ahead.
+  // Orders: 0 address and data together, 1 address three cycles ahead, 2 data three cycles ahead.
+  // Data ahead is the default because only then is the write's data taken from the copy that the
+  // register file holds while it waits for the address.
   int write_accept_cycle;
   int read_accept_cycle;
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data,
-                           input logic [3:0] strobe = 4'hF, input int order = 0,
+                           input logic [3:0] strobe = 4'hF, input int order = 2,
                            input int response_delay = 0);
     bit address_done;
     bit data_done;
@@ -974,8 +976,21 @@ module sce_tb;
     run_stream(0, 0, 100000);
   endtask
 
+  // Writes 1 to every STATUS bit but the set ones, in each order, and expects no bit to change.
+  task automatic expect_status_kept(input logic [31:0] status, input string what);
+    for (int order = 0; order < 3; order++) begin
+      axi_write(ADDRESS_STATUS, ~status, 4'hF, order);
+      expect_register(ADDRESS_STATUS, status, STATUS_BITS,
+                      $sformatf("%s, after writing %h in order %0d", what, ~status, order));
+    end
+  endtask
+
+  // Each CTRL bit rises and falls in every order, with the ignored bits alternately all 0 and all 1.
+  localparam logic [2:0] CTRL_STEPS [4] = '{3'b101, 3'b010, 3'b111, 3'b000};
+
   task automatic test_registers();
     logic [31:0] data;
+    logic [31:0] value;
     int long_tile;
 
     // reset values and fixed registers
@@ -1005,6 +1020,20 @@ module sce_tb;
     expect_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "after writes");
     expect_register(ADDRESS_CTRL, 32'h0, 32'hFFFF_FFFF, "after writes elsewhere");
 
+    // every CTRL bit both ways, in each order
+    for (int order = 0; order < 3; order++)
+      for (int step = 0; step < 4; step++) begin
+        value = {29'h0, CTRL_STEPS[step]};
+        data = {(step % 2 == 1) ? 29'h1FFF_FFFF : 29'h0, CTRL_STEPS[step]};
+        axi_write(ADDRESS_CTRL, data, 4'hF, order);
+        expect_register(ADDRESS_CTRL, value, 32'hFFFF_FFFF, $sformatf("after writing %h in order %0d", data, order));
+        axi_write(ADDRESS_CTRL, ~data, 4'hE, order);
+        expect_register(ADDRESS_CTRL, value, 32'hFFFF_FFFF,
+                        $sformatf("after writing %h without byte lane 0 in order %0d", ~data, order));
+      end
+    if (irq !== 1'b0)
+      fail("irq high with STATUS clear");
+
     // one write at a time, with either half ahead
     axi_write_overlapped(ADDRESS_CTRL, IRQ_DONE, 8'h40, 32'hFFFF_FFFF, 1);
     expect_register(ADDRESS_CTRL, IRQ_DONE, 32'hFFFF_FFFF, "after a write followed closely by another address");
@@ -1030,6 +1059,7 @@ module sce_tb;
     store_pointer++;
     poll_register(ADDRESS_STATUS, DONE, STATUS_BITS, "after the first tile");
     expect_register(ADDRESS_TILES, 32'd1, 32'hFFFF_FFFF, "after the first tile");
+    expect_status_kept(DONE, "after the first tile");
     expect_irq(1'b0, "with DONE but no interrupt enabled");
     axi_write(ADDRESS_CTRL, ENABLE | IRQ_DONE, 4'hF, 2);
     expect_irq(1'b1, "with DONE and IRQ_DONE");
@@ -1044,10 +1074,11 @@ module sce_tb;
     wait_loaded(next_mark_load(load_pointer) - 1, 2000);
     store_pointer++;
     poll_register(ADDRESS_STATUS, HEADER, STATUS_BITS, "after an unknown header");
+    expect_status_kept(HEADER, "after an unknown header");
     expect_irq(1'b0, "with HEADER but IRQ_ERROR clear");
     axi_write(ADDRESS_CTRL, ENABLE | IRQ_ERROR);
     expect_irq(1'b1, "with HEADER and IRQ_ERROR");
-    axi_write(ADDRESS_STATUS, HEADER, 4'h2);
+    axi_write(ADDRESS_STATUS, HEADER, 4'h2, 1);
     expect_register(ADDRESS_STATUS, 32'h0, STATUS_BITS, "after clearing HEADER");
     expect_irq(1'b0, "after clearing HEADER");
 
@@ -1057,6 +1088,7 @@ module sce_tb;
     store_pointer++;
     poll_register(ADDRESS_STATUS, DONE | OVERFLOW, STATUS_BITS, "after a rejected tile");
     expect_register(ADDRESS_TILES, 32'd2, 32'hFFFF_FFFF, "after a rejected tile");
+    expect_status_kept(DONE | OVERFLOW, "after a rejected tile");
     expect_irq(1'b1, "with OVERFLOW and IRQ_ERROR");
     axi_write(ADDRESS_STATUS, OVERFLOW, 4'h2, 2);
     expect_register(ADDRESS_STATUS, DONE, STATUS_BITS, "after clearing OVERFLOW");
@@ -1067,6 +1099,7 @@ module sce_tb;
     wait_segment_stored(20000);
     store_pointer++;
     poll_register(ADDRESS_STATUS, DONE | ORDER, STATUS_BITS, "after a tile out of order");
+    expect_status_kept(DONE | ORDER, "after a tile out of order");
     expect_irq(1'b1, "with ORDER and IRQ_ERROR");
     axi_write(ADDRESS_STATUS, 32'h0000_FF00, 4'h2);
     expect_register(ADDRESS_STATUS, 32'h0, STATUS_BITS, "after clearing every bit");
@@ -1090,7 +1123,7 @@ module sce_tb;
 
     // a read and a write accepted together: the read returns the old value
     fork
-      axi_write(ADDRESS_CTRL, ENABLE | IRQ_ERROR);
+      axi_write(ADDRESS_CTRL, ENABLE | IRQ_ERROR, 4'hF, 0);
       axi_read(ADDRESS_CTRL, data);
     join
     $display("read taken in AXI cycle %0d, write in cycle %0d", read_accept_cycle, write_accept_cycle);
@@ -1101,7 +1134,7 @@ module sce_tb;
       fail($sformatf("read after a write returned %h", data));
     end
     fork
-      axi_write(ADDRESS_CTRL, ENABLE | IRQ_DONE | IRQ_ERROR);
+      axi_write(ADDRESS_CTRL, ENABLE | IRQ_DONE | IRQ_ERROR, 4'hF, 0);
       axi_read(ADDRESS_CTRL, data);
     join
     if (read_accept_cycle <= write_accept_cycle && data !== (ENABLE | IRQ_ERROR))
