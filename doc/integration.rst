@@ -69,8 +69,7 @@ corners (each written in a session of its own), and the SDC of the functional an
 the shift mode. Each of the top's views reads the partitions' views of its own
 corner. Before this was so, the top's typical and fast views read the partitions'
 slow views, and the fast view's slowest clock-to-output was 486 ps in place of
-364 ps, which would have hidden hold misses at the chip (see the record of the
-release run). These views are estimates in two ways, which the budgets document
+364 ps, which would have hidden hold misses at the chip (record *Release 1.0*). These views are estimates in two ways, which the budgets document
 explains: the SRAMs have a typical view only, which stands in at every corner with a
 10% derate, and the top's own timing reads the partitions through their abstracts.
 Flat timing of the whole hierarchy is part of ``make checks``.

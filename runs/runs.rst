@@ -187,3 +187,25 @@ something are beside this file.
      - 0
      - 68.1% of the strip
      - ``eco-parity.rst``
+   * - release-1.0, stopped
+     - e2fea32
+     - all
+     - stopped during the lane's sign-off, to release from fc777ec with the change's stages merged (byte-identical results)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.0.rst``
+   * - release-1.0
+     - fc777ec
+     - all five and the checks
+     - whole sign-off with the release bars, PASS at every level; make checks and checks-eco PASS
+     - +22.8, +34.8, +33.8, +17.6, +33.8
+     - 0
+     - +8.4, +8.1, +2.1, +8.7, +2.1
+     - 0
+     - 0
+     - as in signoff-closure and eco-parity
+     - ``release-1.0.rst``
