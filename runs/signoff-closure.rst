@@ -139,3 +139,7 @@ none can be killed from the top's pins:
   center's count is non-zero only while it is active, and no context waits on both
   banks at once. ``lane_probe.sv`` line 623 is an unused read that sign-off sets
   aside.
+
+This list covers the lanes' survivors only. The multiply array's run had four more
+(two in ``mac_weights.sv`` and two in ``mac_requant.sv``), which were left out here and
+are taken up in the release 1.0 record.
