@@ -19,7 +19,7 @@ CI_LAYOUT_MODES    := func shift
 
 CI_ALL_STEPS := function bench_sce_lane bench_sce_mac \
 	synth_sce_lane place_sce_lane layout_sce_lane equiv_sce_lane early_sce_lane floorplan_sce_lane \
-	synth_sce_mac early_sce_mac synth_sce_top early_sce_top model
+	synth_sce_mac early_sce_mac synth_sce_top early_sce_top model benches
 CI_STEPS ?= $(CI_ALL_STEPS)
 
 # Every step's make runs with these
@@ -63,6 +63,12 @@ CI_STEP_synth_sce_top = $(MAKE) synth-sce_top
 CI_STEP_early_sce_top = $(call ci_signoff,signoff/sce_top.toml,--early $(CI_BUILD)/synth/sce_top/synth.v,early_sce_top,$(CI_THREADS))
 
 CI_STEP_model = $(MAKE) model-test
+
+# OWN BENCHES
+# The checks bound into the lanes and the array, and the array's own bench, which
+# sign-off's bench check does not compile
+CI_STEP_benches = $(MAKE) bench BENCH_BUILD=$(CI_BUILD)/bench && \
+	$(MAKE) mac-bench MAC_BENCH_BUILD=$(CI_BUILD)/mac_bench
 
 # ORDER
 ci-place_sce_lane: ci-synth_sce_lane

@@ -51,3 +51,9 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 what = "constant_output"
 names = ["out_data[15]", "out_data[23]", "out_data[31]", "out_data[39]", "out_data[47]", "out_data[55]", "out_data[63]", "out_data[7]"]
 reason = "each channel of a result is at least 0 after ReLU and at most 127, so its sign bit is always 0"
+
+# the array's own ports, where a weights block can still be queued when its bank's run begins
+[[extra_bench]]
+top = "sce_mac_tb"
+files = ["tb/mac/sce_mac_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

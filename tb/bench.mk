@@ -66,3 +66,5 @@ bench-cases:
 
 model-test:
 	cd model && python3 -m unittest -v test_sce_model
+
+include tb/mac/bench.mk
