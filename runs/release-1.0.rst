@@ -129,8 +129,9 @@ Open and weaknesses
 - The parity guard for a probe at or above the entry count cannot be told apart by
   any test, since no probe reaches such an entry (record of the parity change).
 - Mutant survivors: the lanes' survivors, listed with their reasons in the closure
-  record, and five found after the release (below), of which one in the array is
-  still uncaught by any test.
+  record, and five found after the release (below). Each is now caught by a test or
+  shown equivalent, but four are caught only by bench checks that sign-off's own
+  bench does not compile, or by the array's own bench, which a release does not count.
 - The SRAMs have typical views only, and the top reads the partitions through their
   abstracts, so the figures marked above are estimates.
 
@@ -156,8 +157,13 @@ bench only, so the release's design and figures are unchanged.
 - ``mac_weights.sv`` line 49 (``!beat_bank`` inverted) lets a run start reading bank 0
   while a bank-0 weight beat still waits in the queue. At the top, a bank-0 tile's run
   starts 8 to 12 cycles after the last beat, which spends about two cycles in the
-  array, and a bank-1 block cannot start before its run. It is still uncaught, and
-  only a bench of the array alone could pulse ``cfg_run`` with beats queued.
+  array, and a bank-1 block cannot start before its run, so no top-level test can
+  reach it. A new bench of the array alone (``make mac-bench``, and an extra bench of
+  the array's sign-off) pulses ``cfg_run`` while the block's last beats are queued,
+  in both banks and beside a block for the other bank, and compares every result with
+  the interface specification's arithmetic. All three seeds fail on the mutant
+  (``result lane 1 last 1 entry 197 feature 7f007f7f7f00007f, expected ...
+  0000001815000300``) and seeds 1 to 16 pass on the RTL.
 - ``sce_csr.sv`` line 111 (``w_data[12]`` stuck at 1, top over the changed lane) only
   matters for a STATUS write whose data arrives ahead of its address while PARITY is
   set. The bench sent address and data together by default, so no write used the held
@@ -167,6 +173,24 @@ bench only, so the release's design and figures are unchanged.
   00001100``). In the frozen design PARITY is never set, so this mutant cannot be
   caught there.
 
-The first three are caught in ``make bench`` only, since sign-off's bench compiles the
-testbench alone and sees only the top's pins.
+The array's first three are caught in ``make bench`` only, since sign-off's bench
+compiles the testbench alone and sees only the top's pins. The array's own bench
+counts in sign-off's mutant check, but not at a release, where the array's control
+class stays at 90%.
+
+Two ``--only bench,mutants`` runs on the working build show the effect. Run
+``mac-mutants`` (commit ``d864e54``, the array with its own bench)::
+
+   PASS  mutants      2 of 2 items passed, 140 s
+     control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+     survivor 1 (all):      rtl/mac/mac_requant.sv:166 ...
+     survivor 3 (all):      rtl/mac/mac_weights.sv:69 ...
+     survivor 104 (control): rtl/mac/mac_requant.sv:164 ...
+
+Run ``topeco-mutants`` (commit ``f7ca21d``, the top over the changed lane) lists only
+the lanes' known survivors, and no longer ``sce_csr.sv``::
+
+   PASS  mutants      2 of 2 items passed, 365 s
+     survivor 4 (all): .../lane/lane_port.sv:23: u_lane0.u_gather.u_tap.out_valid stuck at 1 ...
+     survivor 92 (control): .../lane/lane_probe.sv:651: 'park[0] && compare_context[0] == INDEX'(c)' stuck at 0 ...
 

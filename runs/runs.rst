@@ -209,3 +209,25 @@ something are beside this file.
      - 0
      - as in signoff-closure and eco-parity
      - ``release-1.0.rst``
+   * - topeco-mutants
+     - f7ca21d
+     - sce_top_eco
+     - --only bench,mutants, PASS (survivors: the lanes' two known ones)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.0.rst``
+   * - mac-mutants
+     - d864e54
+     - sce_mac
+     - --only bench,mutants with the array's own bench, PASS (control 95%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.0.rst``
