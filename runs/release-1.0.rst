@@ -81,7 +81,7 @@ From the run's log::
 The changed lane's goals and ``[frozen]`` table, from its report::
 
    goals: 89 cells added (at most 100), 1 moved (at most 2), 613 nets routed again (at most 1000)
-   frozen: ports, pins, pin order, outline: 0 changes each
+   frozen: ports, pins, pin_order, outline, clock_tree: 0 changes each
 
 What changed since the closure run
 ----------------------------------
@@ -98,8 +98,8 @@ What changed since the closure run
   changed lane's views (``make eco``, the hand-off of the change).
 - The change's layout stages share one opener and one pin-list procedure. Rebuilt in
   the working build, the changed lane's DEF, netlist, SPEF, change list and views were
-  byte-identical and its GDS differed only in its dates; this run's DEF, netlist and
-  views equal them too.
+  byte-identical and its GDS differed only in its dates. This run's DEF, netlist,
+  SPEF, change list and views equal them too.
 
 On the way
 ----------
