@@ -185,9 +185,7 @@ $(ECO_BENCH_BUILD)/sce_tb.f: $(ECO_BENCH_SOURCES) FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BENCH_BINARY): $(ECO_BENCH_BUILD)/sce_tb.f $(ECO_BENCH_SOURCES)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module sce_tb \
-	  -f $< -Mdir $(ECO_BENCH_BUILD)/obj --build-jobs $(BENCH_THREADS) > $(ECO_BENCH_BUILD)/build.log 2>&1 \
-	  || { tail -30 $(ECO_BENCH_BUILD)/build.log; exit 1; }
+	$(call bench_compile,sce_tb,$<,$(ECO_BENCH_BUILD))
 
 eco-bench-build: $(ECO_BENCH_BINARY)
 

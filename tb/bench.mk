@@ -31,10 +31,13 @@ BENCH_SOURCES := tb/sce_tb.f $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv)
 $(BENCH_BUILD):
 	mkdir -p $@
 
+# Compiles top $(1) from file list $(2) into $(3)/obj, with the log in $(3)/build.log
+bench_compile = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $(1) \
+	-f $(2) -Mdir $(3)/obj --build-jobs $(BENCH_THREADS) > $(3)/build.log 2>&1 \
+	|| { tail -30 $(3)/build.log; exit 1; }
+
 $(BENCH_BINARY): $(BENCH_SOURCES) | $(BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module sce_tb \
-	  -f tb/sce_tb.f -Mdir $(BENCH_BUILD)/obj --build-jobs $(BENCH_THREADS) > $(BENCH_BUILD)/build.log 2>&1 \
-	  || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+	$(call bench_compile,sce_tb,tb/sce_tb.f,$(BENCH_BUILD))
 
 bench-build: $(BENCH_BINARY)
 

@@ -20,9 +20,7 @@ $(MAC_BENCH_BUILD):
 	mkdir -p $@
 
 $(MAC_BENCH_BINARY): $(MAC_BENCH_SOURCES) | $(MAC_BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module sce_mac_tb \
-	  -f tb/mac/sce_mac_tb.f -Mdir $(MAC_BENCH_BUILD)/obj --build-jobs $(BENCH_THREADS) > $(MAC_BENCH_BUILD)/build.log 2>&1 \
-	  || { tail -30 $(MAC_BENCH_BUILD)/build.log; exit 1; }
+	$(call bench_compile,sce_mac_tb,tb/mac/sce_mac_tb.f,$(MAC_BENCH_BUILD))
 
 mac-bench-build: $(MAC_BENCH_BINARY)
 
