@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is the frozen design with the key-bank parity change of the lane. It was
 made by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-``fc777ec`` (tag ``v1.0``), with ``build/`` empty at the start and four threads (run
+``fc777ec``, with ``build/`` empty at the start and four threads (run
 ``release-1.0``, 23:57 to 02:53 UTC). That target rebuilds every level from RTL to GDS,
 builds the parity change on the frozen lane's routed database, gathers the hand-off
 views, runs the whole sign-off of each of the five configurations with the release

@@ -118,9 +118,10 @@ What failed on the way
   simulator stopped at ``no module ... named INVx1_ASAP7_75t_R``. The list now names
   them, and the run above was made after that fix.
 - An ``--only ir`` run of the top without whole partition runs counts the partitions
-  as drawing no current (1.43%, worst at the clock root). We set the partitions'
-  powers by hand in a scratch configuration for the trial runs; the committed
-  configuration reads them from the partitions' own runs.
+  as drawing no current (1.43%, worst at the clock root). The trial runs read the
+  partitions' powers as fixed figures from a scratch configuration that was not
+  committed. The committed configuration leaves sign-off to read them from the
+  partitions' own whole runs.
 
 Weaknesses
 ----------
