@@ -668,6 +668,42 @@ moved
 nets routed again       at most 1,000  about 5% of the lane's 21,800 nets
 ======================= ============== ========================================
 
-Outline, pins, pin order and ports are unchanged. Six new registers (the four spare
-flops and the two ``center_paired`` flops) are on no scan chain, since the chains
-are kept as frozen.
+Outline, pins, pin order and ports are unchanged. The parity step kept the chains as
+frozen, so its six new registers (the four spare flops and the two ``center_paired``
+flops) were on no scan chain in release 1.0.
+
+Scan step
+~~~~~~~~~
+
+A second step on the parity step's final database puts the six on the lane's chains,
+and the parity step's results stay as released. The step finds them by query: every
+flop in use with no scan input, that is, whose D is driven by logic and not by a tie
+cell. Each becomes ``SDFHx1`` of its own Vt (the scan twin of ``DFFHQNx1``, as the
+flow's scan swap maps it) in its own place, with SE on the ``scan_en`` branch of the
+flop that follows it in the chain. It goes into the chain link with the least detour
+from its place, and the chains' first and last flops stay as stitched:
+
+============================= ===== ======== ============================================
+Register                      Chain Position Between
+============================= ===== ======== ============================================
+``spare_probe_flop_0``        1     589      ``u_probe.context_address[4][5]`` and
+                                             ``u_probe.read_data[1][50]`` (20.5 um more)
+``spare_probe_flop_1`` to     1     590 to   the spare before it and
+``spare_probe_flop_3``              592      ``u_probe.read_data[1][50]``
+``u_gather.center_paired[0]`` 1     1087     ``u_gather.u_hits.g_ring.store[8][18]`` and
+                                             ``store[2][18]`` (1.9 um more)
+``u_gather.center_paired[1]`` 1     1088     ``center_paired[0]`` and ``store[2][18]``
+============================= ===== ======== ============================================
+
+The four spare flops stand side by side in one row, so they follow each other in the
+chain. Chain 1 grows from 2,577 to 2,583 flops and chain 0 stays at 2,578. Six more
+inverting stages leave chain 1's polarity as it was. The step adds no cell. The six
+flops are rebuilt as scan flops in their places, legalized with every other cell
+locked, and only the nets on their pins are routed again. Setup and
+hold repair then had nothing to do (run *ECO scan step*).
+
+The frozen lane's spare flops were plain flops because they are placed after global
+placement, after the scan swap, and an unused spare on a chain would only lengthen it.
+A later change should find its spare flops as scan flops already on the chains, with
+a tied D, so that using one needs no swap and no stitch, and should have spare flops
+near every unit that may gain registers (the gather had none).

@@ -38,7 +38,22 @@ Resets and test
   must run while a reset is held.
 - In functional use ``test_mode`` and ``scan_en`` are tied low. Scan shift runs at
   10 ns on both clocks, with ``test_mode`` and ``scan_en`` high, over the twelve chains
-  listed in the interface specification.
+  listed in the interface specification. With the changed lane of release 1.1, every
+  lane's chain 1 holds six flops more than the frozen lane's, so chip test sees these
+  lengths (in flops, every stage inverting):
+
+  ================================= ========= =====================
+  Top chains                        Flops     Polarity at the port
+  ================================= ========= =====================
+  0, 2, 6, 8 (lanes' chain 0)       2,578     true
+  1, 3, 7, 9 (lanes' chain 1)       2,583     inverted
+  4 (multiply array's chain 0)      2,555     inverted
+  5 (multiply array's chain 1)      2,554     true
+  10 (top, ``clk``)                 3,239     inverted
+  11 (top, ``axi_clk``)             67        inverted
+  ================================= ========= =====================
+
+  The chain list of the changed lane is ``scan_chains.txt`` in ``build/handoff/eco/sce_lane``.
 
 Power
 -----
@@ -74,8 +89,9 @@ explains: the SRAMs have a typical view only, which stands in at every corner wi
 10% derate, and the top's own timing reads the partitions through their abstracts.
 Flat timing of the whole hierarchy is part of ``make checks``.
 
-For the key-bank parity change, ``make handoff`` also fills ``build/handoff/eco``: the
-changed lane's GDS, netlist, SPEF, LEF, Liberty at three corners and SDC, and the
+For the key-bank parity change and its scan step, ``make handoff`` also fills
+``build/handoff/eco``: the changed lane's GDS, netlist, SPEF, LEF, Liberty at three
+corners, SDC and chain list, and the
 top's GDS merged with the changed lane, with the top's LEF and Liberty at three
 corners written again over the changed lane's views of each corner. The top's own
 layout, netlist, parasitics and constraints are unchanged by the change.

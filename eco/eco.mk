@@ -69,7 +69,7 @@ $(ECO_NETLIST): $(ECO_RTL)/.patched tools/synth.tcl tools/synth.mk constraints/s
 #   top_abstract  the top's LEF and a Liberty view per corner over the
 #            changed lane's and the array's views of that corner, from the
 #            frozen top's parasitics, for chip integration
-eco_stamp = $(ECO_LANE)/stages/$(1)
+eco_stamp = $(or $(2),$(ECO_BUILD))/sce_lane/stages/$(1)
 
 ECO_INPUTS_target   = $(call layout_stamp,sce_lane,final).done $(ECO_START_SDC) $(ECO_NETLIST) \
 	flow/sce_lane/config.mk flow/scripts/eco_scan.tcl flow/scripts/eco_target.tcl
@@ -85,23 +85,24 @@ ECO_INPUTS_top      = $(call layout_stamp,sce_top,final).done $(call layout_stam
 ECO_INPUTS_top_abstract = $(call layout_stamp,sce_top,final).done flow/scripts/write_abstract.tcl \
 	constraints/sce_top_func.sdc
 
-# $(1) stage, $(2) previous stage. The recipe is eco_recipe_STAGE, and the
-# flow's own macros find ECO_LANE through LAYOUT_BUILD, which the frozen
-# levels' targets must not inherit.
+# $(1) stage, $(2) previous stage, $(3) the step's build folder (ECO_BUILD
+# unless named). The recipe is eco_recipe_STAGE, and the flow's own macros
+# find the folder through LAYOUT_BUILD, which the frozen levels' targets
+# must not inherit.
 define ECO_STAGE
-$(call eco_stamp,$(1)).inputs: $(if $(2),$(call eco_stamp,$(2)).done) $(ECO_INPUTS_$(1)) FORCE
+$(call eco_stamp,$(1),$(3)).inputs: $(if $(2),$(call eco_stamp,$(2),$(3)).done) $(ECO_INPUTS_$(1)) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(if $(2),$(call eco_stamp,$(2)).done) $(ECO_INPUTS_$(1)) /dev/null; \
+	@{ cat $(if $(2),$(call eco_stamp,$(2),$(3)).done) $(ECO_INPUTS_$(1)) /dev/null; \
 	  echo '$$(ECO_SETTINGS_$(1))'; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(call eco_stamp,$(1)).done: private LAYOUT_BUILD = $(ECO_BUILD)
-$(call eco_stamp,$(1)).done: $(call eco_stamp,$(1)).inputs
+$(call eco_stamp,$(1),$(3)).done: private LAYOUT_BUILD = $(or $(3),$(ECO_BUILD))
+$(call eco_stamp,$(1),$(3)).done: $(call eco_stamp,$(1),$(3)).inputs
 	@if cmp -s $$< $$@; then touch $$@; echo "eco $(1): inputs unchanged"; else \
 	  echo "eco $(1)"; $$(eco_recipe_$(1)) && cp $$< $$@; fi
 
 .PHONY: eco-$(1)
-eco-$(1): $(call eco_stamp,$(1)).done
+eco-$(1): $(call eco_stamp,$(1),$(3)).done
 endef
 
 $(eval $(call ECO_STAGE,target,))
@@ -115,13 +116,54 @@ $(eval $(call ECO_STAGE,equiv,final))
 $(eval $(call ECO_STAGE,top,abstract))
 $(eval $(call ECO_STAGE,top_abstract,top))
 
+# SCAN STEP OF THE CHANGE
+# The parity change left its six new registers on plain flops. A second step
+# on the parity change's final database makes them scan flops and stitches
+# them into the lane's chains, in ECO_SCAN_BUILD, so that the parity step
+# and its results stay as they were released. The top is read over the
+# lane of this step.
+#
+#   scan_stitch   registers in use with no scan input become scan flops in
+#                 the chain link nearest to them (eco_1_netlist.odb, the new
+#                 chain list in reports/scan_chains.txt)
+#   scan_place, scan_route, scan_repair, scan_final, scan_abstract,
+#   scan_equiv, scan_top, scan_top_abstract
+#                 as the parity step's stages of the same name
+ECO_SCAN_BUILD ?= $(ECO_BUILD)/scan
+ECO_SCAN_LANE  := $(ECO_SCAN_BUILD)/sce_lane
+ECO_SCAN_START := $(ECO_LANE)/6_final.odb
+
+ECO_INPUTS_scan_stitch       = $(call eco_stamp,final).done flow/scripts/eco_scan_stitch.tcl
+ECO_INPUTS_scan_place        = $(ECO_INPUTS_place)
+ECO_INPUTS_scan_route        = $(ECO_INPUTS_route)
+ECO_INPUTS_scan_repair       = $(ECO_INPUTS_repair)
+ECO_INPUTS_scan_final        = $(ECO_INPUTS_final)
+ECO_INPUTS_scan_abstract     = $(ECO_INPUTS_abstract)
+ECO_INPUTS_scan_equiv        = $(ECO_INPUTS_equiv)
+ECO_INPUTS_scan_top          = $(ECO_INPUTS_top)
+ECO_INPUTS_scan_top_abstract = $(ECO_INPUTS_top_abstract)
+
+$(eval $(call ECO_STAGE,scan_stitch,,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_place,scan_stitch,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_route,scan_place,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_repair,scan_route,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_final,scan_repair,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_abstract,scan_final,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_equiv,scan_final,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_top,scan_abstract,$(ECO_SCAN_BUILD)))
+$(eval $(call ECO_STAGE,scan_top_abstract,scan_top,$(ECO_SCAN_BUILD)))
+
 $(ECO_LANE_RTL): $(ECO_RTL)/.patched ;
 
 include tools/eco.mk
 
-# The changed lane through its abstract, and its equivalence with the patched RTL
+# The parity step's lane through its abstract and equivalence, as released in
+# 1.0 (with eco-top and eco-top_abstract, its top); the lane of both steps
+# likewise, and the top over it
+.PHONY: eco-scan-lane
 eco-lane: eco-abstract eco-equiv
-eco: eco-lane eco-top eco-top_abstract
+eco-scan-lane: eco-scan_abstract eco-scan_equiv
+eco: eco-scan-lane eco-scan_top eco-scan_top_abstract
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
@@ -203,7 +245,8 @@ FORCE:
 # lane, with the array and the top as they are. IR and flat timing read the whole
 # sign-off runs of sce_lane_eco and sce_top_eco.
 ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_CHECK_SETTINGS := CHECK_BUILD=$(ECO_CHECKS) CHECK_DEF_sce_lane=$(ECO_BUILD)/sce_lane/6_final.def \
+ECO_CHECK_SETTINGS := CHECK_BUILD=$(ECO_CHECKS) CHECK_DEF_sce_lane=$(ECO_SCAN_LANE)/6_final.def \
+	CHECK_SCAN_LIST_sce_lane=$(ECO_SCAN_LANE)/reports/scan_chains.txt \
 	CHECK_SIGNOFF_sce_lane=build/signoff/sce_lane_eco CHECK_SIGNOFF_sce_top=build/signoff/sce_top_eco \
 	CHECK_RESET_LIST=$(ECO_CHECKS)/reset_tb.f
 
@@ -229,13 +272,14 @@ CHECKS_EXTRA = checks-eco
 .PHONY: handoff-eco
 handoff-eco: eco
 	@mkdir -p $(HANDOFF)/eco/sce_lane $(HANDOFF)/eco/sce_top
-	@cp $(ECO_BUILD)/sce_lane/6_final.gds $(ECO_BUILD)/sce_lane/6_final.v $(ECO_BUILD)/sce_lane/6_final.spef \
-	  $(ECO_BUILD)/sce_lane/abstract/sce_lane.lef $(ECO_BUILD)/sce_lane/abstract/sce_lane_slow.lib \
-	  $(ECO_BUILD)/sce_lane/abstract/sce_lane_typical.lib $(ECO_BUILD)/sce_lane/abstract/sce_lane_fast.lib \
-	  constraints/sce_lane_func.sdc constraints/sce_lane_shift.sdc $(HANDOFF)/eco/sce_lane/
-	@cp $(ECO_BUILD)/sce_top/6_final.gds $(ECO_BUILD)/sce_top/6_final.v build/sce_top/6_final.spef \
-	  $(ECO_BUILD)/sce_top/abstract/sce_top.lef $(ECO_BUILD)/sce_top/abstract/sce_top_slow.lib \
-	  $(ECO_BUILD)/sce_top/abstract/sce_top_typical.lib $(ECO_BUILD)/sce_top/abstract/sce_top_fast.lib \
+	@cp $(ECO_SCAN_LANE)/6_final.gds $(ECO_SCAN_LANE)/6_final.v $(ECO_SCAN_LANE)/6_final.spef \
+	  $(ECO_SCAN_LANE)/abstract/sce_lane.lef $(ECO_SCAN_LANE)/abstract/sce_lane_slow.lib \
+	  $(ECO_SCAN_LANE)/abstract/sce_lane_typical.lib $(ECO_SCAN_LANE)/abstract/sce_lane_fast.lib \
+	  $(ECO_SCAN_LANE)/reports/scan_chains.txt constraints/sce_lane_func.sdc constraints/sce_lane_shift.sdc \
+	  $(HANDOFF)/eco/sce_lane/
+	@cp $(ECO_SCAN_BUILD)/sce_top/6_final.gds $(ECO_SCAN_BUILD)/sce_top/6_final.v build/sce_top/6_final.spef \
+	  $(ECO_SCAN_BUILD)/sce_top/abstract/sce_top.lef $(ECO_SCAN_BUILD)/sce_top/abstract/sce_top_slow.lib \
+	  $(ECO_SCAN_BUILD)/sce_top/abstract/sce_top_typical.lib $(ECO_SCAN_BUILD)/sce_top/abstract/sce_top_fast.lib \
 	  constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(HANDOFF)/eco/sce_top/
 	@for level in sce_lane sce_top; do echo "eco/$$level: $$(ls $(HANDOFF)/eco/$$level | tr '\n' ' ')"; done
 

@@ -3,8 +3,8 @@ design = "designs/sce_lane_eco.json"
 
 [files]
 synth = "build/eco/synth/sce_lane/synth.v"
-def = "build/eco/sce_lane/6_final.def"
-gds = "build/eco/sce_lane/6_final.gds"
+def = "build/eco/scan/sce_lane/6_final.def"
+gds = "build/eco/scan/sce_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -62,10 +62,11 @@ except = ["u_gather.center_paired*"]
 reason = "the change adds the gather's two center_paired registers, which hang on the clock tree leaf beside them; no spare flop stands near the gather, and the tree's own cells and places stay"
 
 # TARGETS OF THE CHANGE
-# New cells beyond the spare gates and flops; no cell of the start moved
-# but one that timing repair widens, which shifts by a site or two in its
-# row (one input buffer, 0.1 um); at most about 5% of the lane's 21,800 nets
-# routed again
+# Both steps together. New cells beyond the spare gates and flops; no cell
+# of the start moved but one that timing repair widens, which shifts by a
+# site or two in its row (one input buffer, 0.1 um); at most about 5% of the
+# lane's 21,800 nets routed again. The scan step adds and moves no cell: its
+# six flops become scan flops in their places, which counts as resized.
 [[goal]]
 figure = "cells_added"
 max = 100

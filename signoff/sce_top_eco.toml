@@ -4,8 +4,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/sce_top/1_2_yosys.v"
-def = "build/eco/sce_top/6_final.def"
-gds = "build/eco/sce_top/6_final.gds"
+def = "build/eco/scan/sce_top/6_final.def"
+gds = "build/eco/scan/sce_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,9 +36,9 @@ load_ff = 10
 
 [[macro]]
 name = "sce_lane"
-lef = "build/eco/sce_lane/abstract/sce_lane.lef"
-gds = "build/eco/sce_lane/6_final.gds"
-lib = { slow = "build/eco/sce_lane/abstract/sce_lane_slow.lib", typical = "build/eco/sce_lane/abstract/sce_lane_typical.lib", fast = "build/eco/sce_lane/abstract/sce_lane_fast.lib" }
+lef = "build/eco/scan/sce_lane/abstract/sce_lane.lef"
+gds = "build/eco/scan/sce_lane/6_final.gds"
+lib = { slow = "build/eco/scan/sce_lane/abstract/sce_lane_slow.lib", typical = "build/eco/scan/sce_lane/abstract/sce_lane_typical.lib", fast = "build/eco/scan/sce_lane/abstract/sce_lane_fast.lib" }
 report = "build/signoff/sce_lane_eco/report.json"
 
 [[macro]]
