@@ -49,7 +49,7 @@ Resets and test
   1, 3, 7, 9 (lanes' chain 1)       2,583     inverted
   4 (multiply array's chain 0)      2,555     inverted
   5 (multiply array's chain 1)      2,554     true
-  10 (top, ``clk``)                 3,239     inverted
+  10 (top, ``clk``)                 3,234     true
   11 (top, ``axi_clk``)             67        inverted
   ================================= ========= =====================
 

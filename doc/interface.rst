@@ -59,17 +59,21 @@ the scratchpad side may decide its next beat from them in the same cycle.
 Scan chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain belongs to one
 level and one clock:
 
-========= ====================== =========
-Chains    Level                  Clock
-========= ====================== =========
-0, 1      ``u_lane0``            clk
-2, 3      ``u_lane1``            clk
-4, 5      ``u_mac``              clk
-6, 7      ``u_lane2``            clk
-8, 9      ``u_lane3``            clk
-10        ``sce_top`` own logic  clk
-11        ``sce_top`` own logic  axi_clk
-========= ====================== =========
+========= ====================== ========= ====================
+Chains    Level                  Clock     Flops
+========= ====================== ========= ====================
+0, 1      ``u_lane0``            clk       2,578 and 2,583
+2, 3      ``u_lane1``            clk       2,578 and 2,583
+4, 5      ``u_mac``              clk       2,555 and 2,554
+6, 7      ``u_lane2``            clk       2,578 and 2,583
+8, 9      ``u_lane3``            clk       2,578 and 2,583
+10        ``sce_top`` own logic  clk       3,234
+11        ``sce_top`` own logic  axi_clk   67
+========= ====================== ========= ====================
+
+The lengths are those of release 1.1, whose lanes carry the parity change with its
+six registers on each lane's second chain. Every stage inverts, since the scan flops
+have only QN. The frozen lane's second chain holds 2,577 flops.
 
 Keys and coordinates
 --------------------

@@ -54,6 +54,10 @@ checks:
 
 # SCAN SHIFT
 # The top's chains run through the partitions, so its simulation links all levels.
+# Chain lengths are held to the stitcher's list, or to the one that
+# CHECK_SCAN_LIST_<level> names.
+check_scan_list = $(or $(CHECK_SCAN_LIST_$(1)),$(wildcard build/$(1)/reports/scan_chains.txt))
+
 define CHECK_SCAN_RULES
 .PHONY: check-netlist-$(1) check-scan-$(1)
 check-netlist-$(1):
@@ -64,11 +68,16 @@ check-scan-$(1): check-netlist-$(1) $(if $(filter sce_top,$(1)),$(foreach block,
 	@python3 scripts/scan_shift.py --level $(1) --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/scan/$(1) \
 	  --netlist $(call check_netlist,$(1)) \
 	  $(if $(filter sce_top,$(1)),$(foreach block,$(CHECK_BLOCKS),--netlist $(call check_netlist,$(block)))) \
-	  $(addprefix --report ,$(wildcard build/$(1)/reports/scan_chains.txt))
+	  $(addprefix --report ,$(call check_scan_list,$(1)))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call CHECK_SCAN_RULES,$(level))))
 
-# The check's own test: a netlist whose chain 1 cannot shift must fail on chain 1 alone
+# The check's own test: a netlist whose chain 1 cannot shift must fail on chain 1
+# alone, and its coverage must fail on the three flops off the chains, not on the
+# unused spare
+CHECK_SCAN_SELFTEST_COVER := FAIL scan_cover scan_selftest: 10 flops, 6 on chains, 1 excluded \
+	(unused spare flops 1); 3 flops on no chain: spare_probe_flop_1 (DFFHQNx1_ASAP7_75t_R), \
+	spare_writer_flop_0 (DFFHQNx1_ASAP7_75t_R), stray_flop (SDFHx1_ASAP7_75t_R)
 .PHONY: check-scan-selftest
 check-scan-selftest:
 	@mkdir -p $(CHECK_BUILD)/scan
@@ -76,10 +85,11 @@ check-scan-selftest:
 	  --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/scan/selftest > $(CHECK_BUILD)/scan/selftest.log 2>&1; \
 	code=$$?; cat $(CHECK_BUILD)/scan/selftest.log; \
 	if [ $$code -ne 0 ] && grep -q '^PASS scan_shift scan_selftest chain 0:' $(CHECK_BUILD)/scan/selftest.log \
-	  && grep -q '^FAIL scan_shift scan_selftest chain 1:' $(CHECK_BUILD)/scan/selftest.log; then \
-	  echo "PASS scan_shift selftest: the broken chain fails and the good one passes"; \
+	  && grep -q '^FAIL scan_shift scan_selftest chain 1:' $(CHECK_BUILD)/scan/selftest.log \
+	  && grep -qxF '$(CHECK_SCAN_SELFTEST_COVER)' $(CHECK_BUILD)/scan/selftest.log; then \
+	  echo "PASS scan_shift selftest: the broken chain and the flops off the chains fail, the good chain and the unused spare pass"; \
 	else \
-	  echo "FAIL scan_shift selftest: the check did not tell the broken chain from the good one"; exit 1; \
+	  echo "FAIL scan_shift selftest: the check did not tell the broken chain or the flops off the chains from the good ones"; exit 1; \
 	fi
 
 check-scan:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -11,7 +12,9 @@ KIT_LIBS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz"
             "SEQ_{vt}_TT_nldm_220123.lib"]
 VTS = ["LVT", "RVT", "SLVT"]
 SRAM_MODELS = ["fakeram_256x64.v", "fakeram7_64x256.sv"]
-TESTBENCH = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan", "scan_shift_tb.sv"))
+SCAN_TESTS = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan"))
+TESTBENCH = os.path.join(SCAN_TESTS, "scan_shift_tb.sv")
+EXCLUSIONS = os.path.join(SCAN_TESTS, "scan_exclusions.txt")
 EXTRA_CYCLES = 256
 
 
@@ -164,32 +167,44 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
+class Nets:
+    """Pins on each net of one module, with nets joined by assigns taken as one."""
+
+    def __init__(self, module):
+        self.parent = {}
+        for left, right in module.assigns:
+            for a, b in zip(left, right):
+                self.parent[self.find(a)] = self.find(b)
+        self.pins = defaultdict(list)
+        for cell, instance, pins in module.instances:
+            for pin, bits in pins.items():
+                width = len(bits)
+                for position, net in enumerate(bits):
+                    self.pins[self.find(net)].append((cell, instance, pin, width - 1 - position, pins))
+        self.ports = set()
+        for port, (_, msb, lsb) in module.ports.items():
+            if msb is None:
+                self.ports.add(self.find(port))
+            else:
+                for bit in range(min(msb, lsb), max(msb, lsb) + 1):
+                    self.ports.add(self.find(f"{port}[{bit}]"))
+
+    def find(self, net):
+        while self.parent.get(net, net) != net:
+            net = self.parent[net]
+        return net
+
+
 def trace_module(modules, name, cache):
-    """Length and inversion count of every chain of module name, by chain index."""
+    """Length, inversion count and flops of every chain of module name, by chain index."""
     if name in cache:
         return cache[name]
     module = modules[name]
     if "scan_in" not in module.ports or "scan_out" not in module.ports:
         raise CheckError(f"module {name} has no scan_in and scan_out ports")
-
-    # Nets joined by assigns are one net
-    parent = {}
-
-    def find(net):
-        while parent.get(net, net) != net:
-            net = parent[net]
-        return net
-
-    for left, right in module.assigns:
-        for a, b in zip(left, right):
-            parent[find(a)] = find(b)
-
-    loads = defaultdict(list)
-    for cell, instance, pins in module.instances:
-        for pin, bits in pins.items():
-            width = len(bits)
-            for position, net in enumerate(bits):
-                loads[find(net)].append((cell, instance, pin, width - 1 - position, pins))
+    nets = Nets(module)
+    find = nets.find
+    loads = nets.pins
 
     msb, lsb = module.ports["scan_out"][1:]
     out_nets = {}
@@ -254,7 +269,8 @@ def trace_module(modules, name, cache):
                 net = out_bits[len(out_bits) - 1 - bit]
             first = first or instance
             last = instance
-        chains[chain] = {"length": length, "inversions": inversions, "first": first, "last": last}
+        chains[chain] = {"length": length, "inversions": inversions, "first": first, "last": last,
+                         "flops": visited}
     cache[name] = chains
     return chains
 
@@ -374,17 +390,127 @@ def measure(sent, received):
     return matches
 
 
+def report_shift(level, chains, planned, shifted, cycles):
+    failed = 0
+    for chain, traced in sorted(chains.items()):
+        sent = shifted.get(("in", chain))
+        received = shifted.get(("out", chain))
+        if not sent or not received or len(sent) != cycles or len(received) != cycles:
+            print(f"FAIL scan_shift {level} chain {chain}: no shift record")
+            failed += 1
+            continue
+        expected = (traced["length"], traced["inversions"] % 2)
+        matches = measure(sent, received)
+        problems = []
+        if matches != [expected]:
+            seen = ", ".join(f"{delay} cycles{' inverted' if inverted else ''}" for delay, inverted in matches)
+            problems.append(f"came out after {seen or 'no delay that fits'}")
+        if chain in planned and planned[chain] != traced["length"]:
+            problems.append(f"the stitcher lists {planned[chain]} flops")
+        polarity = "inverted" if expected[1] else "true"
+        traced_text = f"{traced['length']} flops, {traced['inversions']} inversions"
+        if problems:
+            failed += 1
+            print(f"FAIL scan_shift {level} chain {chain}: {traced_text}, expected out after "
+                  f"{expected[0]} cycles {polarity}; " + "; ".join(problems))
+        else:
+            print(f"PASS scan_shift {level} chain {chain}: {traced_text}, out after {expected[0]} cycles {polarity}")
+    total = sum(chain["length"] for chain in chains.values())
+    verdict = "FAIL" if failed else "PASS"
+    print(f"{verdict} scan_shift {level}: {len(chains) - failed} of {len(chains)} chains shift, {total} flops")
+    return 1 if failed else 0
+
+
+# SCAN COVERAGE
+# Flops are the kit's edge-triggered cells, scan or plain (DFF*, SDF*, ASYNC_DFF*).
+# Latches (DHL, DLL) and clock gates (ICG) are not counted.
+FLOP = re.compile(r"(DFF|SDF|ASYNC_DFF)")
+CONDITIONS = ("-", "unused")
+
+
+def read_exclusions(path, level):
+    if not os.path.isfile(path):
+        raise CheckError(f"exclusion list {path} is missing")
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            fields = line.split(None, 3)
+            if len(fields) < 4 or fields[2] not in CONDITIONS:
+                raise CheckError(f"{path} line {number} is not 'level pattern condition reason'")
+            if fields[0] == level:
+                entries.append({"pattern": fields[1], "condition": fields[2], "reason": fields[3], "count": 0})
+    return entries
+
+
+def is_unused(nets, instance, pins):
+    """D held by a tie cell or a constant, and nothing on any output."""
+    if len(pins.get("D", [])) != 1:
+        return False
+    data = nets.find(pins["D"][0])
+    constant = data in (nets.find("1'b0"), nets.find("1'b1"))
+    tied = any(re.match(r"TIE(HI|LO)", cell) and pin in ("H", "L") for cell, _, pin, _, _ in nets.pins[data])
+    if not (constant or tied):
+        return False
+    for pin in ("Q", "QN"):
+        for bit in pins.get(pin, []):
+            net = nets.find(bit)
+            if net in nets.ports or any(other != instance for _, other, _, _, _ in nets.pins[net]):
+                return False
+    return True
+
+
+def report_coverage(level, module, chains, entries):
+    nets = Nets(module)
+    on_chains = set().union(*(chain["flops"] for chain in chains.values()))
+    flops = 0
+    missing = []
+    for cell, instance, pins in module.instances:
+        if not FLOP.match(cell):
+            continue
+        flops += 1
+        if instance in on_chains:
+            continue
+        for entry in entries:
+            if fnmatch.fnmatchcase(instance, entry["pattern"]) and \
+                    (entry["condition"] == "-" or is_unused(nets, instance, pins)):
+                entry["count"] += 1
+                break
+        else:
+            missing.append(f"{instance} ({cell})")
+
+    # Counts by reason, and a warning for an entry that excludes nothing
+    reasons = {}
+    for entry in entries:
+        reasons[entry["reason"]] = reasons.get(entry["reason"], 0) + entry["count"]
+        if entry["count"] == 0:
+            print(f"WARN scan_cover {level}: exclusion {entry['pattern']} ({entry['reason']}) excludes no flop")
+    excluded = sum(reasons.values())
+    counts = f"{flops} flops, {len(on_chains)} on chains, {excluded} excluded"
+    if reasons:
+        counts += " (" + ", ".join(f"{reason} {count}" for reason, count in reasons.items()) + ")"
+    if missing:
+        print(f"FAIL scan_cover {level}: {counts}; {len(missing)} flop{'s' if len(missing) > 1 else ''} on no chain: " + ", ".join(missing))
+        return 1
+    print(f"PASS scan_cover {level}: {counts}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", action="append", required=True, help="level netlist first, then its blocks'")
     parser.add_argument("--build", required=True)
     parser.add_argument("--report", help="the stitcher's chain list, for its flop counts")
+    parser.add_argument("--exclusions", default=EXCLUSIONS, help="flops that may stay off the chains")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
+    chains = None
     try:
         modules = read_netlists(args.netlist)
         if args.level not in modules:
@@ -405,38 +531,21 @@ def main():
         models = write_models(args.build, cell_types(modules, args.level))
         shifted, cycles = simulate(args.build, args.level, modules, args.netlist, models, chains,
                                    args.seed, args.threads)
+        failed = report_shift(args.level, chains, planned, shifted, cycles)
     except CheckError as error:
         print(f"FAIL scan_shift {args.level}: {error}")
-        return 1
+        failed = 1
 
-    failed = 0
-    for chain, traced in sorted(chains.items()):
-        sent = shifted.get(("in", chain))
-        received = shifted.get(("out", chain))
-        if not sent or not received or len(sent) != cycles or len(received) != cycles:
-            print(f"FAIL scan_shift {args.level} chain {chain}: no shift record")
-            failed += 1
-            continue
-        expected = (traced["length"], traced["inversions"] % 2)
-        matches = measure(sent, received)
-        problems = []
-        if matches != [expected]:
-            seen = ", ".join(f"{delay} cycles{' inverted' if inverted else ''}" for delay, inverted in matches)
-            problems.append(f"came out after {seen or 'no delay that fits'}")
-        if chain in planned and planned[chain] != traced["length"]:
-            problems.append(f"the stitcher lists {planned[chain]} flops")
-        polarity = "inverted" if expected[1] else "true"
-        traced_text = f"{traced['length']} flops, {traced['inversions']} inversions"
-        if problems:
-            failed += 1
-            print(f"FAIL scan_shift {args.level} chain {chain}: {traced_text}, expected out after "
-                  f"{expected[0]} cycles {polarity}; " + "; ".join(problems))
-        else:
-            print(f"PASS scan_shift {args.level} chain {chain}: {traced_text}, out after {expected[0]} cycles {polarity}")
-    total = sum(chain["length"] for chain in chains.values())
-    verdict = "FAIL" if failed else "PASS"
-    print(f"{verdict} scan_shift {args.level}: {len(chains) - failed} of {len(chains)} chains shift, "
-          f"{total} flops")
+    # Coverage needs the traced chains, but not the simulation
+    if chains is None:
+        print(f"FAIL scan_cover {args.level}: no chains traced")
+        return 1
+    try:
+        entries = read_exclusions(args.exclusions, args.level)
+        failed += report_coverage(args.level, modules[args.level], chains, entries)
+    except CheckError as error:
+        print(f"FAIL scan_cover {args.level}: {error}")
+        failed += 1
     return 1 if failed else 0
 
 
