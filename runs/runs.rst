@@ -231,3 +231,69 @@ something are beside this file.
      - -
      - -
      - ``release-1.0.rst``
+   * - scan-cover-1.0
+     - ff05899
+     - sce_lane_eco
+     - project scan check on release 1.0's changed lane, FAIL as intended (six flops on no chain)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-scan.rst``
+   * - eco-scan
+     - 57281cc
+     - sce_lane_eco
+     - --only placement, frozen, routing, equiv, electrical, slack, clocks, goals, PASS
+     - +17.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 55.0% (ECO, final)
+     - ``eco-scan.rst``
+   * - eco-scan
+     - 57281cc
+     - sce_lane_eco
+     - --only frozen against release 1.0's changed lane, PASS (6 resized, 21 nets)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-scan.rst``
+   * - eco-scan
+     - 57281cc
+     - sce_top_eco
+     - --only frozen, slack, electrical, clocks, PASS
+     - +33.8
+     - 0
+     - +2.1
+     - -
+     - -
+     - -
+     - ``eco-scan.rst``
+   * - eco-scan
+     - 57281cc
+     - sce_lane_eco
+     - whole sign-off, PASS
+     - +17.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 55.0% (ECO, final)
+     - ``eco-scan.rst``
+   * - eco-scan
+     - 57281cc
+     - sce_top_eco
+     - whole sign-off, PASS; make checks-eco 5 of 5
+     - +33.8
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 68.1% of the strip
+     - ``eco-scan.rst``

@@ -138,8 +138,9 @@ none can be killed from the top's pins:
 - ``lane_gather.sv`` line 85 (``center_active[oldest]`` stuck at 1) and
   ``lane_probe.sv`` line 624 (a context's park condition) change no output: a
   center's count is non-zero only while it is active, and no context waits on both
-  banks at once. ``lane_probe.sv`` line 623 is an unused read that sign-off sets
-  aside.
+  banks at once. ``lane_probe.sv`` line 623 only lets a context's stored address
+  change while F0 is idle (the address pin of a RAM that is not enabled), which
+  sign-off sets aside.
 
 This list covers the lanes' survivors only. The multiply array's run had four more
 (two in ``mac_weights.sv`` and two in ``mac_requant.sv``), which were left out here and

@@ -13,18 +13,18 @@ sce_lane,synth_cells,17857
 sce_lane,timed_endpoints,21802
 sce_lane,wire_length_um,143436
 sce_lane_eco,bench_cycles_per_voxel,20.66
-sce_lane_eco,cell_area_um2,3531.39
+sce_lane_eco,cell_area_um2,3531.83
 sce_lane_eco,core_area_um2,11616.5
 sce_lane_eco,die_area_um2,11802.6
 sce_lane_eco,excepted_endpoints,0
 sce_lane_eco,exceptions,2
-sce_lane_eco,hold_slack_ns,0.008733
+sce_lane_eco,hold_slack_ns,0.008729
 sce_lane_eco,period_ns,0.889
-sce_lane_eco,power_mw,29.0361
-sce_lane_eco,setup_slack_ns,0.017599
+sce_lane_eco,power_mw,29.0363
+sce_lane_eco,setup_slack_ns,0.017344
 sce_lane_eco,synth_cells,18155
-sce_lane_eco,timed_endpoints,21816
-sce_lane_eco,wire_length_um,149104
+sce_lane_eco,timed_endpoints,21828
+sce_lane_eco,wire_length_um,149135
 sce_mac,bench_cycles_per_voxel,20.66
 sce_mac,cell_area_um2,3721.03
 sce_mac,core_area_um2,11946.3
@@ -61,7 +61,7 @@ sce_top_eco,exceptions,8
 sce_top_eco,hold_slack_ns,0.002129
 sce_top_eco,max_delays_ns,5.444
 sce_top_eco,period_ns,0.889
-sce_top_eco,power_mw,148.96
+sce_top_eco,power_mw,148.961
 sce_top_eco,setup_slack_ns,0.033813
 sce_top_eco,synth_cells,11148
 sce_top_eco,timed_endpoints,16250
