@@ -672,8 +672,8 @@ Outline, pins, pin order and ports are unchanged. The parity step kept the chain
 frozen, so its six new registers (the four spare flops and the two ``center_paired``
 flops) were on no scan chain in release 1.0.
 
-Scan step
-~~~~~~~~~
+ECO scan step
+-------------
 
 A second step on the parity step's final database puts the six on the lane's chains,
 and the parity step's results stay as released. The step finds them by query: every

@@ -5,7 +5,7 @@ Release 1.0 left the parity change's six new registers off the scan chains: the 
 probe spare flops that hold ``issue_failed`` and ``compare_failed`` of both banks, and
 the two ``u_gather.center_paired`` flops. The scan step makes them scan flops and
 stitches them into the lane's chains, as further stages of ``make eco`` on the parity
-step's final database (floorplan document, ECO plan, Scan step). The parity step's
+step's final database (floorplan document, ECO scan step). The parity step's
 stages and results are unchanged. Runs ``eco-scan``: ``--only`` runs and the whole
 runs of ``sce_lane_eco`` and ``sce_top_eco`` on the sign-off inputs of commit
 ``57281cc``, four threads, the whole runs with ``--record``.

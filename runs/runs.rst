@@ -297,3 +297,25 @@ something are beside this file.
      - 0
      - 68.1% of the strip
      - ``eco-scan.rst``
+   * - mut623
+     - 522f51c
+     - sce_top
+     - --only bench,mutants, PASS (control 95%, line 623 set aside)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.1.rst``
+   * - release-1.1
+     - 1d6d8fd
+     - all
+     - whole sign-off with the release bars, PASS at every level; make checks and checks-eco PASS
+     - +22.8, +34.8, +33.8, +17.3, +33.8
+     - 0
+     - +8.4, +8.1, +2.1, +8.7, +2.1
+     - 0
+     - 0
+     - as in signoff-closure and eco-scan
+     - ``release-1.1.rst``
