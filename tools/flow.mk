@@ -25,6 +25,10 @@ LAYOUT_CTS_ARGS ?= -repair_clock_nets -max_skew 25 \
 LAYOUT_TOP_PLACE_HOOK ?= tools/hooks/top_place.tcl
 
 layout_dir     = $(LAYOUT_BUILD)/$(1)
+layout_config  = $(or $(LAYOUT_CONFIG_$(1)),flow/$(1)/config.mk)
+# A grade's config.mk includes the level's own and changes a few settings, so
+# both count in its stage digests
+layout_configs = $(sort flow/$(1)/config.mk $(call layout_config,$(1)))
 layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),build/synth/$(1)/synth.v)
 layout_sdc     = $(or $(LAYOUT_SDC_$(1)),constraints/$(1)_func.sdc)
 layout_stamp   = $(LAYOUT_BUILD)/$(1)/stages/$(2)
@@ -36,7 +40,7 @@ LAYOUT_SDC_EDIT := s/^set_case_analysis 0 \[get_ports scan_en\]/set_false_path -
 
 # One call of the stock flow for level $(1), target $(2)
 layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	DESIGN_CONFIG=$(abspath $(call layout_config,$(1))) \
 	FLOW_ROOT=$(abspath flow) LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
@@ -84,9 +88,9 @@ LAYOUT_SECTIONS_route     :=
 LAYOUT_SECTIONS_final     := FINISH
 LAYOUT_SECTIONS_abstract  := ABSTRACT
 
-# $(1) config.mk, $(2) section names: that text, then every script it names
+# $(1) config.mk files, $(2) section names: that text, then every script it names
 layout_section = section=$$(awk -v want='$(2)' \
-	  'BEGIN { split(want, names, "|"); for (i in names) wanted[names[i]] = 1; current = "LIBRARIES" } \
+	  'BEGIN { split(want, names, "|"); for (i in names) wanted[names[i]] = 1 } FNR == 1 { current = "LIBRARIES" } \
 	  /^\# [A-Z][A-Z ]*$$/ { current = substr($$0, 3) } current in wanted' $(1)); \
 	printf '%s\n' "$$section"; \
 	for script in $$(printf '%s\n' "$$section" | grep -o 'scripts/[a-z_]*\.tcl'); do \
@@ -97,10 +101,10 @@ layout_section = section=$$(awk -v want='$(2)' \
 # $(1) level, $(2) stage, $(3) previous stage, $(4) other input files. The
 # stage's commands are layout_recipe_STAGE.
 define LAYOUT_STAGE
-$(call layout_stamp,$(1),$(2)).inputs: $(if $(3),$(call layout_stamp,$(1),$(3)).done) $(4) flow/$(1)/config.mk FORCE
+$(call layout_stamp,$(1),$(2)).inputs: $(if $(3),$(call layout_stamp,$(1),$(3)).done) $(4) $(call layout_configs,$(1)) FORCE
 	@mkdir -p $$(@D)
 	@{ cat $(if $(3),$(call layout_stamp,$(1),$(3)).done) $(4) /dev/null; \
-	  $$(call layout_section,flow/$(1)/config.mk,$(LAYOUT_SECTIONS_$(2))); \
+	  $$(call layout_section,$(call layout_configs,$(1)),$(LAYOUT_SECTIONS_$(2))); \
 	  echo '$$(LAYOUT_SETTINGS_$(2))$$(if $$(LAYOUT_SETTINGS_$(2)_$(1)), $$(LAYOUT_SETTINGS_$(2)_$(1)))'; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

@@ -16,11 +16,14 @@ SYNTH_VT      ?= LVT RVT SLVT
 
 SYNTH_LEVELS  := sce_lane sce_mac sce_top
 
-SYNTH_RTL_sce_lane := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
-SYNTH_RTL_sce_mac  := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mac/*.sv))
-SYNTH_RTL_sce_top  := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+SYNTH_RTL_sce_lane ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+SYNTH_RTL_sce_mac  ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mac/*.sv))
+SYNTH_RTL_sce_top  ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
                       rtl/lane/sce_lane.sv rtl/mac/sce_mac.sv
 SYNTH_BOXES_sce_top := -blackbox sce_lane -blackbox sce_mac
+
+# Each level's functional SDC sets the clock; a grade names its own
+synth_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(1)_func.sdc)
 
 # Kit cells and macros that the RTL instantiates, as models for lint
 LINT_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
@@ -36,9 +39,9 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 define SYNTH_LEVEL_RULES
 synth-$(1): $(SYNTH_BUILD)/$(1)/synth.v
 
-$(SYNTH_BUILD)/$(1)/synth.v: tools/synth.tcl constraints/$(1)_func.sdc $(SYNTH_RTL_$(1))
+$(SYNTH_BUILD)/$(1)/synth.v: tools/synth.tcl $(call synth_sdc,$(1)) $(SYNTH_RTL_$(1))
 	@mkdir -p $(SYNTH_BUILD)/$(1)
-	$(SYNTH_TOOL) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1) constraints/$(1)_func.sdc \
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1) $(call synth_sdc,$(1)) \
 	  $(SYNTH_BOXES_$(1)) $(SYNTH_RTL_$(1)) > $(SYNTH_BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_BUILD)/$(1)/synth.log; exit 1; }
 	@grep -h 'FLOW-04[0-2]' $(SYNTH_BUILD)/$(1)/synth.log
