@@ -1,5 +1,10 @@
 LEVELS := sce_lane sce_mac sce_top
 
+# The 1,250 MHz grade builds by the same rules in a folder of its own
+ifeq ($(GRADE),1250)
+include grade/settings_1250.mk
+endif
+
 .PHONY: all lint test early signoff
 
 all: synth
@@ -65,3 +70,4 @@ handoff: layout-final
 	  echo "$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
 	done
 include eco/eco.mk
+include grade/grade.mk

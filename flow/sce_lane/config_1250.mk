@@ -1,0 +1,1 @@
+include $(FLOW_ROOT)/sce_lane/config.mk

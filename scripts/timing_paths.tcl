@@ -1,0 +1,66 @@
+# Every failing endpoint of one level at one corner, with its startpoint and
+# slack, for the grade's reading of a layout by path class
+# (scripts/timing_classes.py sorts them). Environment: PATHS_NETLIST,
+# PATHS_SPEF, PATHS_SDC, PATHS_CORNER (SS or FF), PATHS_TOP (module),
+# PATHS_LIBS (extra Liberty files: the partitions' views of that corner),
+# PATHS_OUT (TSV). A missing input fails.
+proc need { name } {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "FAIL paths: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+set netlist [need PATHS_NETLIST]
+set spef [need PATHS_SPEF]
+set sdc [need PATHS_SDC]
+set corner [need PATHS_CORNER]
+set top [need PATHS_TOP]
+set out [need PATHS_OUT]
+set extra [expr { [info exists ::env(PATHS_LIBS)] ? $::env(PATHS_LIBS) : "" }]
+foreach file [concat $netlist $spef $sdc $extra] {
+  if { ![file readable $file] } {
+    puts "FAIL paths: $file is missing"
+    exit 1
+  }
+}
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_64x256.lib
+foreach lib $extra {
+  read_liberty $lib
+}
+read_verilog $netlist
+if { ![link_design $top] } {
+  puts "FAIL paths: $netlist does not link as $top"
+  exit 1
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+
+set handle [open $out w]
+puts $handle "check\tslack_ps\tstartpoint\tendpoint\tstart_clock\tend_clock"
+set counts {}
+foreach { check delay } { setup max hold min } {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    # the kit's Liberty counts time in ps
+    set slack [get_property $path slack]
+    set start_clock [get_name [get_property $path startpoint_clock]]
+    set end_clock [get_name [get_property $path endpoint_clock]]
+    puts $handle [format "%s\t%.1f\t%s\t%s\t%s\t%s" $check $slack $start $end $start_clock $end_clock]
+  }
+  lappend counts "$check [llength $paths]"
+}
+close $handle
+puts "paths $top $corner: failing endpoints [join $counts {, }] in $out"
