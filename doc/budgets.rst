@@ -156,3 +156,54 @@ is marked as one in the run records and in the README:
   from each partition's routed layout, one corner a session. Paths inside a partition
   are left out of the top's slack. Flat timing of the whole hierarchy
   (``make check-flat``) stands in for them and is recorded beside each sign-off run.
+
+The 1,250 MHz grade
+-------------------
+
+At 800 ps the same rules hold: every partition port is registered on both sides, the
+halves of a crossing add up to one period, and port delays count from the mean clock
+arrival. The scratchpad port keeps 578 ps outside, since the arbiter and its route do
+not move, so the top has 222 ps inside. We set the grade's partition budgets from the
+first read of release 1.1 at 800 ps (run ``read-1250``) and the grade's first
+partition layouts:
+
+- The top's side of the request crossing (edge 3) took 274 ps in release 1.1, from
+  the crossbar register's clock pin to the lane's pin, with the crossbar registers
+  clocked about 20 ps after the lanes' mean. The lane's fence stage, synthesized at
+  800 ps, needs about 500 ps. The split is 280 ps outside and 520 ps inside, which
+  leaves the lane about 20 ps and asks the top to gain about 15 ps on its side.
+- Every other partition input keeps 60% outside (480 ps) and every output 65%
+  (520 ps). In the grade's first lane the outputs kept at least 57 ps of that.
+
+================ =================================== ============= ============
+Level            Ports                               Input delay   Output delay
+================ =================================== ============= ============
+``sce_lane``     ``req_in_valid``, ``req_in_data``   280 ps (35%)
+``sce_lane``     every other input                   480 ps (60%)
+``sce_lane``     every output                                      520 ps (65%)
+``sce_mac``      every input                         480 ps (60%)
+``sce_mac``      every output                                      520 ps (65%)
+``sce_top``      AXI4-Lite and ``irq``               800 ps (50% of ``axi_clk``)
+``sce_top``      ``ld_*``, ``st_*``                  578 ps        578 ps
+``sce_top``      test ports (functional mode)        80 ps (10%)   80 ps (10%)
+``sce_top``      ``scan_in[11]``, ``scan_out[11]``   160 ps (10%)  160 ps (10%)
+================ =================================== ============= ============
+
+The remote request's four crossing edges at 800 ps:
+
+==== =================================================== ==============================
+Edge Step                                                Budget
+==== =================================================== ==============================
+2    requester's ``req_out`` register to crossbar        lane 280 ps, top 520 ps
+3    crossbar register to owner's request register       top 280 ps, lane 520 ps
+8    owner's ``rsp_out`` register to crossbar            lane 280 ps, top 520 ps
+9    crossbar register to requester's ``rsp_in`` register top 480 ps, lane 320 ps
+==== =================================================== ==============================
+
+The scratchpad port's 222 ps inside must hold 27 ps of uncertainty, up to 30 ps of
+offset from the mean arrival and about 16 ps of derate on the top's insertion, which
+leaves about 150 ps for the cells and wires. A plain input with its buffer, a short
+wire and setup takes about 70 ps. ``st_ready`` drives one clock gate beside its pin,
+about 60 ps to the gate's enable with its setup. An output leaves a register beside its
+pin through the reset gate and the output buffer, about 120 ps from the clock with
+short wires. The reset input's bound is 400 ps (half a period), as before.

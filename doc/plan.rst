@@ -463,3 +463,102 @@ ECO plan). From the ECO on, the lane behaves as follows:
   zero features (tap 13) ahead of the center's end marker, so the center's result is
   its bias alone, as the reference model gives.
 - The check costs no cycle, so the throughput is unchanged.
+
+The 1,250 MHz grade
+-------------------
+
+The grade is the same engine at 800 ps, with the key-bank parity in its RTL, in the
+outlines, pin positions, layers and partition places of the 1,125 MHz design, so that
+it drops into the same place on the chip. Levels, modules, clocks, modes and port
+names stay as they are. Its targets are in the grade's limits: ``clk`` at 800 ps with
+27 ps of setup and 8 ps of hold uncertainty, ``axi_clk`` at 1,600 ps, the scratchpad
+port at 578 ps outside (222 ps inside), scan shift at 100 MHz, at most 35% SLVT cells
+at each level, the summed static IR drop within 2.5% per rail with 2.45 mW per 256x64
+and 3.34 mW per 64x256 macro, and at most 24 cycles per voxel. The port budgets at
+800 ps are in the budgets document (section The 1,250 MHz grade).
+
+Keeping the two apart
+^^^^^^^^^^^^^^^^^^^^^
+
+The 1,125 MHz build reads exactly the files it read for release 1.1. The grade adds
+files beside them and reads the shared ones unchanged:
+
+- RTL: ``make grade-rtl`` copies ``rtl/`` to ``build/g1250/rtl`` and applies the parity
+  change (``eco/parity.patch``) and then the grade's own changes
+  (``grade/rtl_1250.patch``), both with fuzz refused.
+- Constraints: ``constraints/LEVEL_1250_func.sdc`` for the functional mode. The shift
+  mode's SDCs do not depend on the period and serve both.
+- Layout: ``make GRADE=1250`` runs the same synthesis and layout rules with the grade's
+  settings (``grade/settings_1250.mk``) in ``build/g1250``. Each level's
+  ``flow/LEVEL/config_1250.mk`` includes the level's ``config.mk`` and changes a few
+  settings; the scripts are shared, and a script that only the grade needs is new.
+- Sign-off: ``signoff/LEVEL_1250.toml`` with the grade's limits, and
+  ``designs/LEVEL_1250.json``.
+
+A fix to a shared RTL file reaches both lines at their next build. If it touches a
+line that a patch depends on, ``make grade-rtl`` stops with the hunk that no longer
+applies, and the same commit refreshes the patch. A fix to a shared flow script or
+setting changes the stage digests of both lines, so both rebuild, and the 1,125 MHz
+figures are compared again. A fix that only the grade needs goes into the grade's
+files.
+
+First read and fixes
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1's routed levels were timed under the grade's constraints before any change
+(run ``read-1250``). The lane missed by 71.7 ps, the array by 54.2 ps and the top by
+55.2 ps, with no hold miss. The plan's estimate of the lane's worst path was wrong: the
+gather's tap select (-71.7 ps) is worse than the fence stage (-35.2 ps with the request
+inputs at 280 ps outside), and the parity check passes. The top's side of the request
+crossing takes 274 ps, not 217 ps. The fixes go in this order: the SLVT share and
+sizing, then placement, then RTL, and RTL only where the first two cannot close a
+placed path, apart from the scratchpad port, whose changes are set below.
+
+============ =================== ======== ================================================ ==========
+Level        Class               Read     Fix                                              Expected
+============ =================== ======== ================================================ ==========
+sce_lane     gather              -71.7    synthesis at 800 ps, then repair with SLVT cells +10 ps
+sce_lane     sequencer, writer   -61.7    the same                                         +10 ps
+sce_lane     probe loop          -44.0    the same; the loop keeps two cycles a probe      +10 ps
+sce_lane     fence stage         -35.2    the same; the request keeps nine registers       +15 ps
+sce_lane     reset               -14.6    the same                                         +10 ps
+sce_mac      array datapath      -54.2    synthesis at 800 ps, then repair with SLVT cells +5 ps
+sce_top      ``st_ready``        -55.0    one clock gate beside the pin for the store      +30 ps
+                                          register (RTL)
+sce_top      ``ld_ready``,       -31.4    registers beside the pins, reset gating after    +25 ps
+             ``st_valid``                 them from a synchronizer beside the pins (RTL)
+sce_top      load path           -45.6    synthesis at 800 ps, then repair with SLVT cells +10 ps
+sce_top      request crossing    -29.2    the same on the top's side (274 ps to fit in     +5 ps
+                                          280 ps); the lane keeps 520 ps inside
+sce_top      pool to lane write  -6.0     sizing                                           +10 ps
+============ =================== ======== ================================================ ==========
+
+The 1,125 MHz netlists were mapped for 889 ps, so most of the partitions' misses are
+logic that synthesis builds differently when it is given 800 ps. We tried that first,
+on the lane and the array, before writing this section: synthesized at 800 ps and laid
+out with the 1,125 MHz settings, the lane kept +16.7 ps and the array +10.4 ps at
+sign-off's slow corner, with 3.2% and 11.4% SLVT cells (run ``grade-1250``, first
+layouts). No partition needs an RTL change.
+
+The scratchpad port's handshake outputs become registers beside their pins, with
+their logic in front and the reset gating of DR-7 after them, driven by a reset
+synchronizer of their own beside the pins. The kit's scan flops have no asynchronous
+clear, so the registers are plain scan flops and the gate after them holds the pins
+inactive from the first cycle of a core reset. ``st_ready`` drives one clock gate
+beside its pin, which clocks the store output register when ``st_ready`` is high or
+``st_valid`` is low, so the pin sees one load in place of the 97 enables.
+
+Power and spares
+^^^^^^^^^^^^^^^^
+
+The top's worst drop in release 1.1 was 1.35% at the clock's root buffer in the strip,
+which scales to 1.50% at 800 ps. The grade's top adds five M5 and two M6 straps
+around the root, halfway between the regular ones (``flow/scripts/top_root_pdn.tcl``),
+before its first layout. The IR estimate rests on sign-off's power run of the final
+netlist, which takes every cell's leakage from its typical Liberty view, so the SLVT
+cells' leakage is in it.
+
+Every flop of the grade is on a scan chain, the parity registers included, apart from
+the reset synchronizer stages. Spare gates and spare scan flops stand beside every unit
+of the lane and the array, and the spare flops are stitched into the chains like the
+others.
