@@ -55,3 +55,51 @@ grade-read: layout-final eco
 	$(call GRADE_READ_LEVEL,sce_lane,lane)
 	$(call GRADE_READ_LEVEL,sce_mac,mac)
 	$(call GRADE_READ_LEVEL,sce_top,top)
+
+# PROJECT CHECKS
+# The checks of the 1,125 MHz design on the grade's folders, limits and sign-off
+# runs: scan shift and coverage, the four-state reset check on the grade's RTL,
+# the layout targets, the summed IR drop and flat timing.
+GRADE_CHECKS := $(GRADE_BUILD)/checks
+GRADE_CHECK_SETTINGS := CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_BUILD) \
+	CHECK_SYNTH_BUILD=$(GRADE_BUILD)/synth CHECK_SCAN_EXCLUSIONS=tests/scan/scan_exclusions_1250.txt \
+	CHECK_RESET_LIST=$(GRADE_CHECKS)/reset_tb.f CHECK_FLAT_SETTINGS=FLAT_SDC_func=constraints/sce_top_1250_func.sdc \
+	$(foreach level,sce_lane sce_mac sce_top,CHECK_LIMITS_$(level)=signoff/$(level)_1250.limits.toml \
+	  CHECK_SIGNOFF_$(level)=build/signoff/$(level)_1250)
+
+.PHONY: checks-1250
+checks-1250: grade-rtl
+	@mkdir -p $(GRADE_CHECKS)
+	@sed -e 's#^-y rtl/#-y $(GRADE_RTL)/#' tests/scan/reset_tb.f > $(GRADE_CHECKS)/reset_tb.f
+	@$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS)
+
+# BUILD AND SIGN-OFF
+# Every level of the grade from RTL to GDS and its views, then the whole sign-off
+# of each configuration, one run at a time, and the project's checks.
+GRADE_CONFIGS := sce_lane_1250 sce_mac_1250 sce_top_1250
+
+.PHONY: grade-layout signoff-1250 handoff-1250
+grade-layout: grade-rtl
+	$(MAKE) --no-print-directory GRADE=1250 synth layout-final
+
+signoff-1250: grade-layout handoff-1250 eco-tb
+	@failed=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory checks-1250 || failed=1; \
+	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# Per level: GDS, netlist, parasitics, abstract LEF, Liberty at each corner, the
+# constraints of both modes and the scan chain list
+handoff-1250: grade-layout
+	@for level in sce_lane sce_mac sce_top; do \
+	  mkdir -p $(HANDOFF)/g1250/$$level; \
+	  cp $(GRADE_BUILD)/$$level/6_final.gds $(GRADE_BUILD)/$$level/6_final.v $(GRADE_BUILD)/$$level/6_final.spef \
+	    $(GRADE_BUILD)/$$level/abstract/$$level.lef $(GRADE_BUILD)/$$level/abstract/$${level}_slow.lib \
+	    $(GRADE_BUILD)/$$level/abstract/$${level}_typical.lib $(GRADE_BUILD)/$$level/abstract/$${level}_fast.lib \
+	    $(GRADE_BUILD)/$$level/reports/scan_chains.txt constraints/$${level}_1250_func.sdc \
+	    constraints/$${level}_shift.sdc $(HANDOFF)/g1250/$$level/ || exit 1; \
+	  echo "g1250/$$level: $$(ls $(HANDOFF)/g1250/$$level | tr '\n' ' ')"; \
+	done

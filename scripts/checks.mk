@@ -11,6 +11,12 @@ CHECK_MODES   := func shift
 CHECK_OPENROAD  ?= openroad
 CHECK_STA     ?= sta
 
+# Where the levels were built; a grade names its own folders, limits and
+# exclusions
+CHECK_LAYOUT_BUILD ?= build
+CHECK_SYNTH_BUILD  ?= build/synth
+check_limits = $(or $(CHECK_LIMITS_$(1)),signoff/$(1).limits.toml)
+
 CHECK_PLATFORM   := $(FLOW_HOME)/platforms/asap7
 CHECK_TECH_LEF   := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS  := $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -21,9 +27,10 @@ CHECK_SRAM_LIBS  := $(CHECK_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(CHECK_PLATFO
 
 # Each level's layout: the routed DEF once it exists, else the placed one.
 # CHECK_DEF_<level> names another; CHECK_NETLIST_<level> skips the DEF for a netlist.
-check_def       = $(or $(CHECK_DEF_$(1)),$(firstword $(wildcard build/$(1)/final/6_final.def build/$(1)/6_final.def) build/$(1)/3_place.def))
-check_block_lef = $(firstword $(wildcard build/$(1)/final/$(1).lef) build/$(1)/abstract/$(1).lef)
-check_block_lib = $(firstword $(wildcard build/$(1)/final/$(1)_slow.lib) build/$(1)/abstract/$(1)_slow.lib)
+check_def       = $(or $(CHECK_DEF_$(1)),$(firstword $(wildcard $(CHECK_LAYOUT_BUILD)/$(1)/final/6_final.def \
+	$(CHECK_LAYOUT_BUILD)/$(1)/6_final.def) $(CHECK_LAYOUT_BUILD)/$(1)/3_place.def))
+check_block_lef = $(firstword $(wildcard $(CHECK_LAYOUT_BUILD)/$(1)/final/$(1).lef) $(CHECK_LAYOUT_BUILD)/$(1)/abstract/$(1).lef)
+check_block_lib = $(firstword $(wildcard $(CHECK_LAYOUT_BUILD)/$(1)/final/$(1)_slow.lib) $(CHECK_LAYOUT_BUILD)/$(1)/abstract/$(1)_slow.lib)
 check_netlist   = $(or $(CHECK_NETLIST_$(1)),$(CHECK_BUILD)/netlist/$(1).v)
 
 CHECK_LEFS_sce_lane := $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram_256x64.lef
@@ -56,7 +63,7 @@ checks:
 # The top's chains run through the partitions, so its simulation links all levels.
 # Chain lengths are held to the stitcher's list, or to the one that
 # CHECK_SCAN_LIST_<level> names.
-check_scan_list = $(or $(CHECK_SCAN_LIST_$(1)),$(wildcard build/$(1)/reports/scan_chains.txt))
+check_scan_list = $(or $(CHECK_SCAN_LIST_$(1)),$(wildcard $(CHECK_LAYOUT_BUILD)/$(1)/reports/scan_chains.txt))
 
 define CHECK_SCAN_RULES
 .PHONY: check-netlist-$(1) check-scan-$(1)
@@ -68,7 +75,7 @@ check-scan-$(1): check-netlist-$(1) $(if $(filter sce_top,$(1)),$(foreach block,
 	@python3 scripts/scan_shift.py --level $(1) --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/scan/$(1) \
 	  --netlist $(call check_netlist,$(1)) \
 	  $(if $(filter sce_top,$(1)),$(foreach block,$(CHECK_BLOCKS),--netlist $(call check_netlist,$(block)))) \
-	  $(addprefix --report ,$(call check_scan_list,$(1)))
+	  $(addprefix --report ,$(call check_scan_list,$(1))) $(addprefix --exclusions ,$(CHECK_SCAN_EXCLUSIONS))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call CHECK_SCAN_RULES,$(level))))
 
@@ -105,8 +112,8 @@ define CHECK_LAYOUT_RULES
 check-layout-$(1):
 	@python3 scripts/check_layout.py --level $(1) --def $(call check_def,$(1)) \
 	  $(addprefix --lef ,$(filter-out $(CHECK_TECH_LEF),$(CHECK_LEFS_$(1)))) \
-	  --limits signoff/$(1).limits.toml --synth build/synth/$(1)/synth.v \
-	  $(if $(filter-out sce_top,$(1)),--floorplan-def build/$(1)/2_floorplan.def)
+	  --limits $(call check_limits,$(1)) --synth $(CHECK_SYNTH_BUILD)/$(1)/synth.v \
+	  $(if $(filter-out sce_top,$(1)),--floorplan-def $(CHECK_LAYOUT_BUILD)/$(1)/2_floorplan.def)
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call CHECK_LAYOUT_RULES,$(level))))
 
@@ -146,7 +153,7 @@ check-flat:
 	@$(call check_flat,$(CHECK_BUILD)/flat,FLAT_CLOCKS=propagated \
 	  FLAT_TOP_NETLIST=$(call check_signoff,sce_top)/layout/final.v \
 	  FLAT_TOP_SPEF=$(call check_signoff,sce_top)/parasitics/$$corner.spef \
-	  FLAT_SIGNOFF_REPORT=$(call check_signoff,sce_top)/report.json \
+	  FLAT_SIGNOFF_REPORT=$(call check_signoff,sce_top)/report.json $(CHECK_FLAT_SETTINGS) \
 	  FLAT_BLOCKS="$(foreach block,$(CHECK_BLOCKS),$(block) $(call check_signoff,$(block))/layout/final.v $(call check_signoff,$(block))/parasitics/$$corner.spef)")
 
 CHECK_DRY := $(CHECK_BUILD)/flat_dry

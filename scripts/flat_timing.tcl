@@ -13,6 +13,9 @@ set top_spef [need FLAT_TOP_SPEF]
 set blocks [need FLAT_BLOCKS]
 set label "$corner $mode"
 set sdc constraints/sce_top_$mode.sdc
+if { [info exists ::env(FLAT_SDC_$mode)] } {
+  set sdc $::env(FLAT_SDC_$mode)
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set inputs [list $top_netlist $top_spef $sdc]
