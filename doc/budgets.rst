@@ -58,8 +58,9 @@ reset, and 356 ps covers a buffer tree of five levels. In shift mode both clocks
 at 10 ns and every port has 4 ns on each side.
 
 The top's own ports take the specification's budgets: AXI4-Lite and ``irq`` at 50% of
-``axi_clk`` (889 ps), the scratchpad channels at 578 ps. The test ports have 50% of
-``clk`` in functional mode, and scan chain 11 counts from ``axi_clk``.
+``axi_clk`` (889 ps), the scratchpad channels at 578 ps. The test ports are static in
+functional mode, since the tester drives them only in shift, so they have 10% of
+``clk`` outside there (89 ps), and scan chain 11 counts from ``axi_clk`` (178 ps).
 
 Remote request path
 -------------------
@@ -204,6 +205,11 @@ The scratchpad port's 222 ps inside must hold 27 ps of uncertainty, up to 30 ps 
 offset from the mean arrival and about 16 ps of derate on the top's insertion, which
 leaves about 150 ps for the cells and wires. A plain input with its buffer, a short
 wire and setup takes about 70 ps. ``st_ready`` drives one clock gate beside its pin,
-about 60 ps to the gate's enable with its setup. An output leaves a register beside its
-pin through the reset gate and the output buffer, about 120 ps from the clock with
-short wires. The reset input's bound is 400 ps (half a period), as before.
+but the gate's enable setup is about 60 ps in the kit's slow view, and the gate's clock
+pin sits one or two buffers ahead of the store flops, so the gate is placed beside the
+pin with its enable's OR gate, and the path is read at each layout. An output leaves a
+register beside its pin through the reset gate and the output buffer, about 120 ps
+from the clock with short wires. The reset gate's other input comes from the core
+reset synchronizer beside the pins, through its test bypass, about 140 ps with SLVT
+cells. The test ports keep 10% outside in functional mode, as in the 1,125 MHz design.
+The reset input's bound is 400 ps (half a period), as before.

@@ -143,3 +143,132 @@ Second round
        limit is set in the budgets document.
      - Sign-off port budgets at both corners; the project's skew and insertion-delay
        check at the port registers.
+
+The 1,250 MHz grade
+-------------------
+
+The grade's plan was reviewed twice. The first review worked the grade's budgets from
+the requirements, the plan and the 1,125 MHz records (G rows). The second read the
+grade's section of the plan and its budgets after the first read of release 1.1 at
+800 ps, before the RTL changes landed (GR rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The lane's shortfall at 800 ps was put at 66 ps, and the first fixes aimed at
+       the probe loop, whose halves keep about +68 and +460 ps.
+     - serious
+     - The first read lists the misses by class. The worst is the gather's tap select
+       (-71.7 ps), then the sequencer, the writer, the probe loop and the fence stage
+       (-35.2 ps at 280 ps outside). Synthesis at 800 ps and repair close them with
+       no RTL change and no register on the remote request.
+     - Run ``read-1250``; the grade lane's sign-off; the bench's nine-cycle probe.
+   * - G-2
+     - ``st_ready`` was budgeted as a plain input, though it enables the store
+       register's 97 flops (-55.0 ps in the first read).
+     - serious
+     - ``st_ready`` drives one OR gate beside its pin, which enables a clock gate for
+       the 96 data flops.
+     - The grade top's port timing at 800 ps; the bench's store back-pressure runs.
+   * - G-3
+     - The top's 1.35% worst drop at the clock root scales to its whole 1.5% share.
+     - serious
+     - Five M5 and two M6 straps around the root, halfway between the regular ones,
+       from the grade's first layout.
+     - The grade top's IR check and the summed IR check.
+   * - G-4
+     - A handshake register with an asynchronous clear would leave the chains.
+     - low
+     - The registers are plain scan flops with a synchronous reset, and the reset
+       gates after them hold the pins.
+     - The bench's reset runs; the scan coverage check on the grade.
+   * - GR-1
+     - With the store register behind the clock gate, a core reset asserted while a
+       beat is held (``st_valid`` 1, ``st_ready`` 0) would never reach ``st_valid``,
+       and the old beat would leave after the reset.
+     - serious
+     - ``st_valid`` stays on the free clock with its synchronous reset. Only the 96
+       data flops, which have no reset, are behind the gate.
+     - The four-state reset check on the grade's RTL. It holds ``st_ready`` at 1, so
+       the case with the gate closed rests on the RTL as written.
+   * - GR-2
+     - A second reset synchronizer for the pins can resolve an assertion one cycle
+       after the core's, and ``ld_ready`` then stays high for the core's first reset
+       cycle.
+     - serious
+     - One synchronizer for the core and the pins, placed beside the pins, as in the
+       1,125 MHz design. A draft with two was dropped for this case.
+     - Sign-off crossings on the grade top (one reset synchronizer per domain).
+   * - GR-3
+     - The clock gate's enable needs about 60 ps of setup, and its clock pin sits one
+       or two buffers ahead of the store flops, so the budget of 60 ps for the path
+       was short.
+     - serious
+     - The gate and its OR stand beside the pin. The path is read at each layout.
+     - Sign-off slack of the grade top on the gate's enable.
+   * - GR-4
+     - The reset arc from the synchronizer to ``ld_ready`` (-31.4 ps in the first
+       read) was not budgeted.
+     - moderate
+     - The synchronizer, its test bypass and the gates stand beside the pins, and
+       repair sizes them with SLVT cells.
+     - Sign-off slack of the grade top at ``ld_ready`` and ``st_valid``.
+   * - GR-5
+     - A ``ld_ready`` register fed from the present free count would run a cycle late
+       and could overfill the load FIFO.
+     - moderate
+     - No such change: ``ld_ready`` already leaves a register whose rule counts the
+       beat in flight, and the grade keeps it.
+     - The bench's load runs; a pin trace of all 13 runs equal to the 1,125 MHz RTL's
+       (run ``grade-rtl``).
+   * - GR-6
+     - The request crossing has about 6 ps to spare across both halves, before the
+       loss of flat timing against a block.
+     - moderate
+     - The top's side is read at each layout. If it misses, the crossbar's request
+       registers are clocked earlier, within the port registers' 30 ps.
+     - The grade top's sign-off crossings; flat timing of the grade at SS and FF.
+   * - GR-7
+     - The top's drop scales to exactly its 1.5% share, with no margin for the
+       grade's extra cells.
+     - moderate
+     - The root straps, then the measured drop of the grade's first full layout.
+     - The grade top's IR check and the summed IR check.
+   * - GR-8
+     - The top's hold at ``scan_in[10]`` (+2.1 ps in release 1.1) can fail with any
+       shift of the clock root.
+     - moderate
+     - Hold is repaired 8 ps past the limit at the top, as before, and read again.
+     - Sign-off hold of the grade top at FF in both modes; flat hold at FF.
+   * - GR-9
+     - A fix to a shared RTL file or flow script would rebuild the released 1,125 MHz
+       line and void its sign-off.
+     - serious
+     - ``rtl/`` and the 1,125 MHz line's scripts and settings stay as released. A fix
+       that both lines need goes to the 1,125 MHz line as a change of its own and to
+       the grade in its patch (plan, Keeping the two apart).
+     - ``make layout-final eco`` rebuilds nothing of release 1.1 after the grade's
+       changes; the release record's byte-for-byte rebuild.
+   * - GR-10
+     - The plan named no grade targets for the project's checks, the patched bench,
+       CI or the SLVT share.
+     - serious
+     - ``make checks-1250`` runs scan shift and coverage, the four-state reset check,
+       the layout targets (SLVT at most 35%), the summed IR drop and flat timing on the
+       grade. The grade's bench is the parity change's patched bench with its parity
+       run.
+     - ``make signoff-1250``; CI's grade bench.
+   * - GR-11
+     - The test ports' functional-mode budget seemed to shrink from 50% to 10%.
+     - low
+     - The 1,125 MHz budgets note said 50%, but its SDC and sign-off already used 10%,
+       since the ports are static in that mode. The note is corrected, and the grade
+       keeps 10%.
+     - Sign-off's sdc check of the grade top.

@@ -495,12 +495,17 @@ files beside them and reads the shared ones unchanged:
 - Sign-off: ``signoff/LEVEL_1250.toml`` with the grade's limits, and
   ``designs/LEVEL_1250.json``.
 
-A fix to a shared RTL file reaches both lines at their next build. If it touches a
-line that a patch depends on, ``make grade-rtl`` stops with the hunk that no longer
-applies, and the same commit refreshes the patch. A fix to a shared flow script or
-setting changes the stage digests of both lines, so both rebuild, and the 1,125 MHz
-figures are compared again. A fix that only the grade needs goes into the grade's
-files.
+The 1,125 MHz line is released, so ``rtl/`` and the scripts and settings that its
+stages read stay as they are, and the grade changes only its own files. A fix that
+only the grade needs goes into ``grade/rtl_1250.patch`` or a ``config_1250.mk``. A fix
+that both lines need reaches each by its own means: the 1,125 MHz line takes it as a
+new change of its routed lane or top (a patch under ``eco/`` with stages of its own and
+its own sign-off, as the parity change was), and the grade takes the same RTL edit in
+its patch, or in ``rtl/`` once the 1,125 MHz change has been released from it. The
+patches apply with fuzz refused, so a hunk that no longer matches stops
+``make grade-rtl``. Shared make files and checks may gain settings for the grade only
+where the 1,125 MHz stages' digests stay the same, which ``make layout-final eco``
+shows by rebuilding nothing.
 
 First read and fixes
 ^^^^^^^^^^^^^^^^^^^^
@@ -525,8 +530,8 @@ sce_lane     reset               -14.6    the same                              
 sce_mac      array datapath      -54.2    synthesis at 800 ps, then repair with SLVT cells +5 ps
 sce_top      ``st_ready``        -55.0    one clock gate beside the pin for the store      +30 ps
                                           register (RTL)
-sce_top      ``ld_ready``,       -31.4    registers beside the pins, reset gating after    +25 ps
-             ``st_valid``                 them from a synchronizer beside the pins (RTL)
+sce_top      ``ld_ready``,       -31.4    registers, reset gates and the core reset        +25 ps
+             ``st_valid``                 synchronizer beside the pins (placement)
 sce_top      load path           -45.6    synthesis at 800 ps, then repair with SLVT cells +10 ps
 sce_top      request crossing    -29.2    the same on the top's side (274 ps to fit in     +5 ps
                                           280 ps); the lane keeps 520 ps inside
@@ -540,13 +545,18 @@ out with the 1,125 MHz settings, the lane kept +16.7 ps and the array +10.4 ps a
 sign-off's slow corner, with 3.2% and 11.4% SLVT cells (run ``grade-1250``, first
 layouts). No partition needs an RTL change.
 
-The scratchpad port's handshake outputs become registers beside their pins, with
-their logic in front and the reset gating of DR-7 after them, driven by a reset
-synchronizer of their own beside the pins. The kit's scan flops have no asynchronous
-clear, so the registers are plain scan flops and the gate after them holds the pins
-inactive from the first cycle of a core reset. ``st_ready`` drives one clock gate
-beside its pin, which clocks the store output register when ``st_ready`` is high or
-``st_valid`` is low, so the pin sees one load in place of the 97 enables.
+The scratchpad port's handshake outputs ``ld_ready`` and ``st_valid`` already leave
+registers, gated by the synchronized core reset (DR-7). In the grade these registers,
+the gates, the core reset synchronizer and its test bypass stand beside the south
+pins. There is one synchronizer for the core and the pins, so the pins are held
+inactive in exactly the cycles in which the core is in reset. The kit's scan flops
+have no asynchronous clear, so the registers stay plain scan flops with a synchronous
+reset. ``st_ready`` drives one OR gate beside its pin, ``st_ready || !st_valid``, which
+enables a clock gate for the 96 ``st_data`` flops and steers every other use of the
+pin, so the pin sees one load in place of 97 enables. ``st_valid`` stays on the free
+clock, so its reset acts while a held beat keeps the gate closed, and the data flops
+need no reset. The port's behaviour is unchanged cycle for cycle: a pin trace of all
+13 bench runs matched the 1,125 MHz RTL's (run ``grade-rtl``).
 
 Power and spares
 ^^^^^^^^^^^^^^^^
