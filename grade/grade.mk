@@ -71,7 +71,10 @@ GRADE_CHECK_SETTINGS := CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_B
 checks-1250: grade-rtl
 	@mkdir -p $(GRADE_CHECKS)
 	@sed -e 's#^-y rtl/#-y $(GRADE_RTL)/#' tests/scan/reset_tb.f > $(GRADE_CHECKS)/reset_tb.f
-	@$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS)
+	@failed=0; \
+	$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS) || failed=1; \
+	$(MAKE) --no-print-directory check-pins-1250 || { failed=1; echo "check-pins-1250 failed"; }; \
+	test $$failed -eq 0
 
 # BUILD AND SIGN-OFF
 # Every level of the grade from RTL to GDS and its views, then the whole sign-off
@@ -103,3 +106,28 @@ handoff-1250: grade-layout
 	    constraints/$${level}_shift.sdc $(HANDOFF)/g1250/$$level/ || exit 1; \
 	  echo "g1250/$$level: $$(ls $(HANDOFF)/g1250/$$level | tr '\n' ' ')"; \
 	done
+
+# PINS AND OUTLINES
+# The grade's abstracts and top against release 1.1's: every pin on the same
+# layer and shapes, the same outlines, and the partitions in the same places.
+# The self-test moves one pin of the lane's abstract and must fail.
+GRADE_PIN_REFERENCE_sce_lane := $(ECO_SCAN_LANE)/abstract/sce_lane.lef
+GRADE_PIN_REFERENCE_sce_mac  := build/sce_mac/abstract/sce_mac.lef
+GRADE_PIN_REFERENCE_sce_top  := $(ECO_SCAN_BUILD)/sce_top/6_final.def
+
+.PHONY: check-pins-1250
+check-pins-1250: layout-final eco
+	@mkdir -p $(GRADE_CHECKS)
+	@sed '0,/^\( *RECT \)\([0-9.]*\)/s//\1999.0/' $(GRADE_PIN_REFERENCE_sce_lane) > $(GRADE_CHECKS)/moved_pin.lef
+	@if python3 scripts/compare_pins.py --macro sce_lane --lef $(GRADE_PIN_REFERENCE_sce_lane) \
+	  $(GRADE_CHECKS)/moved_pin.lef > $(GRADE_CHECKS)/pins_selftest.log 2>&1; then \
+	  echo "FAIL pins selftest: a moved pin was not found"; exit 1; \
+	else grep -q '^FAIL pins sce_lane' $(GRADE_CHECKS)/pins_selftest.log \
+	  && echo "PASS pins selftest: a moved pin fails" || { cat $(GRADE_CHECKS)/pins_selftest.log; exit 1; }; fi
+	@failed=0; \
+	for level in sce_lane sce_mac; do \
+	  reference=$$(case $$level in sce_lane) echo $(GRADE_PIN_REFERENCE_sce_lane);; *) echo $(GRADE_PIN_REFERENCE_sce_mac);; esac); \
+	  python3 scripts/compare_pins.py --macro $$level --lef $$reference $(GRADE_BUILD)/$$level/abstract/$$level.lef || failed=1; \
+	done; \
+	python3 scripts/compare_pins.py --def $(GRADE_PIN_REFERENCE_sce_top) $(GRADE_BUILD)/sce_top/6_final.def || failed=1; \
+	test $$failed -eq 0

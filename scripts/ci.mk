@@ -19,7 +19,7 @@ CI_LAYOUT_MODES    := func shift
 
 CI_ALL_STEPS := function bench_sce_lane bench_sce_mac \
 	synth_sce_lane place_sce_lane layout_sce_lane equiv_sce_lane early_sce_lane floorplan_sce_lane \
-	synth_sce_mac early_sce_mac synth_sce_top early_sce_top model benches
+	synth_sce_mac early_sce_mac synth_sce_top early_sce_top model benches bench_1250
 CI_STEPS ?= $(CI_ALL_STEPS)
 
 # Every step's make runs with these
@@ -69,6 +69,14 @@ CI_STEP_model = $(MAKE) model-test
 # sign-off's bench check does not compile
 CI_STEP_benches = $(MAKE) bench BENCH_BUILD=$(CI_BUILD)/bench && \
 	$(MAKE) mac-bench MAC_BENCH_BUILD=$(CI_BUILD)/mac_bench
+
+# THE 1,250 MHZ GRADE
+# Its RTL and the parity change's patched bench in their usual folders, sign-off's
+# bench check on the grade's top, then every run of the patched bench with the
+# checks bound into the lanes
+CI_STEP_bench_1250 = $(MAKE) grade-rtl eco-tb && \
+	{ $(call ci_signoff,signoff/sce_top_1250.toml,--only $(CI_BENCH_CHECKS),bench_1250,$(CI_THREADS)); } && \
+	$(MAKE) eco-bench ECO_BENCH_RTL=$(GRADE_RTL) ECO_BENCH_BUILD=$(CI_BUILD)/bench_1250_own
 
 # ORDER
 ci-place_sce_lane: ci-synth_sce_lane
