@@ -70,14 +70,14 @@ the plan, section Remote request latency). Each step is a register-to-register p
 of one cycle, so the latency in cycles is set by the register count and the budgets
 only have to close each step. Four steps cross a partition edge:
 
-==== =================================================== ==============================
-Edge Step                                                Budget
-==== =================================================== ==============================
-2    requester's ``req_out`` register to crossbar        lane 311 ps, top 578 ps
-3    crossbar register to owner's request register       top 311 ps, lane 578 ps
-8    owner's ``rsp_out`` register to crossbar            lane 311 ps, top 578 ps
+==== ==================================================== ==============================
+Edge Step                                                 Budget
+==== ==================================================== ==============================
+2    requester's ``req_out`` register to crossbar         lane 311 ps, top 578 ps
+3    crossbar register to owner's request register        top 311 ps, lane 578 ps
+8    owner's ``rsp_out`` register to crossbar             lane 311 ps, top 578 ps
 9    crossbar register to requester's ``rsp_in`` register top 533 ps, lane 356 ps
-==== =================================================== ==============================
+==== ==================================================== ==============================
 
 Edges 4 to 7 stay inside the owner lane: the grant into K0 or K1, the probe loop of
 two cycles beside the key banks, and the F0 read into the response port register.
@@ -184,7 +184,7 @@ Level            Ports                               Input delay   Output delay
 ``sce_lane``     every output                                      520 ps (65%)
 ``sce_mac``      every input                         480 ps (60%)
 ``sce_mac``      every output                                      520 ps (65%)
-``sce_top``      AXI4-Lite and ``irq``               800 ps (50% of ``axi_clk``)
+``sce_top``      AXI4-Lite and ``irq``               800 ps (50%)  800 ps (50%)
 ``sce_top``      ``ld_*``, ``st_*``                  578 ps        578 ps
 ``sce_top``      test ports (functional mode)        80 ps (10%)   80 ps (10%)
 ``sce_top``      ``scan_in[11]``, ``scan_out[11]``   160 ps (10%)  160 ps (10%)
@@ -192,14 +192,14 @@ Level            Ports                               Input delay   Output delay
 
 The remote request's four crossing edges at 800 ps:
 
-==== =================================================== ==============================
-Edge Step                                                Budget
-==== =================================================== ==============================
-2    requester's ``req_out`` register to crossbar        lane 280 ps, top 520 ps
-3    crossbar register to owner's request register       top 280 ps, lane 520 ps
-8    owner's ``rsp_out`` register to crossbar            lane 280 ps, top 520 ps
+==== ==================================================== ==============================
+Edge Step                                                 Budget
+==== ==================================================== ==============================
+2    requester's ``req_out`` register to crossbar         lane 280 ps, top 520 ps
+3    crossbar register to owner's request register        top 280 ps, lane 520 ps
+8    owner's ``rsp_out`` register to crossbar             lane 280 ps, top 520 ps
 9    crossbar register to requester's ``rsp_in`` register top 480 ps, lane 320 ps
-==== =================================================== ==============================
+==== ==================================================== ==============================
 
 The scratchpad port's 222 ps inside must hold 27 ps of uncertainty, up to 30 ps of
 offset from the mean arrival and about 16 ps of derate on the top's insertion, which

@@ -707,3 +707,85 @@ placement, after the scan swap, and an unused spare on a chain would only length
 A later change should find its spare flops as scan flops already on the chains, with
 a tied D, so that using one needs no swap and no stitch, and should have spare flops
 near every unit that may gain registers (the gather had none).
+
+The 1,250 MHz grade
+-------------------
+
+The grade keeps the 1,125 MHz floorplan: the same outlines, pin plans, macro places,
+partition places in the die and power grids, with the differences below as settings in
+``flow/LEVEL/config_1250.mk``. ``make check-pins-1250`` compares the grade's abstracts
+and top DEF with release 1.1's and finds every pin on the same layer and shapes.
+
+Clock root straps
+^^^^^^^^^^^^^^^^^
+
+The top's worst drop in release 1.1 was at the clock's root buffer (200.1, 52.4 um),
+under the multiply array at the strip's north edge. ``top_root_pdn.tcl`` runs the
+top's grid script and then adds straps halfway between the regular ones there, at the
+regular widths: five M5 pairs from 179.6 to 222.8 um and two M6 pairs at 39.4 and
+50.2 um. They take 5 of the 40 M5 and 2 of the 10 M6 strap places that the strip
+would have at a 5.4 um pitch.
+
+Scratchpad port
+^^^^^^^^^^^^^^^
+
+``top_port_place.tcl`` runs the top's placement hook, which puts the core reset
+synchronizer, its test bypass and the reset gates of ``ld_ready`` and ``st_valid``
+beside the south pins, and then moves beside their pins the ``ld_ready`` and
+``st_valid`` registers and, for ``st_ready``, its one OR gate and the store clock gate.
+The gate becomes ``ICGx4_ASAP7_75t_SL`` before legalization. Its clock pin leads the
+store flops by about 100 ps, and with the RVT ``ICGx1`` (enable setup 63 ps at SS) the
+enable missed by 16.7 ps; the SLVT ``ICGx4`` needs about 37 ps and drives the flops'
+tree from one cell.
+
+Spare cells
+^^^^^^^^^^^
+
+``grade_spares.tcl`` runs after global placement, before the scan stitcher. Every
+unit gets one set of spare gates (XOR2, NAND2, NOR2, INV and AO22, all x1 LVT) and one
+spare scan flop (``SDFHx1`` LVT) for every 200 of its named cells, at least two of
+each, with inputs and D tied low through tie cells of their own. A unit of more than
+1,000 named cells is split by place into groups. Each group stands at the unit cell
+nearest the group's centre, and detailed placement legalizes it. Gates and ties are
+dont_touch. The flops are not, since the tree builder stops on a dont_touch sink, and
+they are stitched into the chains like every other flop (run ``grade-1250``).
+
+============ ====================== ========= ======= ============================
+Level        Group                  Gate sets Flops   Centre (um)
+============ ====================== ========= ======= ============================
+``sce_lane`` probe engine, south    5         5       31.6, 73.9
+``sce_lane`` probe engine, north    5         5       35.6, 122.9
+``sce_lane`` fence                  5         5       24.7, 55.6
+``sce_lane`` gather, west           3         3       29.1, 19.5
+``sce_lane`` gather, east           4         4       58.2, 19.4
+``sce_lane`` result                 2         2       58.1, 46.3
+``sce_lane`` sequencer              2         2       41.9, 24.3
+``sce_lane`` writer                 2         2       19.5, 94.4
+``sce_mac``  array, four groups     3 to 4    3 to 4  40.6, 56.9 to 58.9, 124.3
+``sce_mac``  requantization, two    2 and 3   2 and 3 54.1, 16.8 and 34.4, 58.8
+``sce_mac``  issue                  2         2       37.8, 12.8
+``sce_mac``  weights                3         3       19.8, 38.9
+============ ====================== ========= ======= ============================
+
+The lane has 140 spare gates, 28 spare flops and 24 ties (1.1% of its synthesized
+cells), the array 125 gates, 25 flops and 22 ties. The synthesized lane holds no
+``u_port`` cells of its own and the array no ``u_input`` or ``u_accumulator``, so these
+get no group; a unit is found by its named cells.
+
+Scan chains
+^^^^^^^^^^^
+
+Every flop of the grade is on a chain but the two stages of each reset synchronizer
+(``tests/scan/scan_exclusions_1250.txt``), the parity registers and the spare flops
+included. Every stage inverts.
+
+============ ===== ======= ================
+Level        Chain Flops   Polarity
+============ ===== ======= ================
+``sce_lane`` 0     2,595   inverted
+``sce_lane`` 1     2,594   true
+``sce_mac``  0     2,567   inverted
+``sce_mac``  1     2,567   inverted
+``sce_top``  10    3,234   true
+``sce_top``  11    67      inverted
+============ ===== ======= ================

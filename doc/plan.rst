@@ -212,60 +212,60 @@ the top.
 ``sce_lane``
 ^^^^^^^^^^^^
 
-==================== ===== ====== ===================================================================
-Port                 Dir   Width  Contents
-==================== ===== ====== ===================================================================
-clk, rst_n           in    1      core clock, synchronized core reset (synchronous, active low)
-scan_en              in    1
-scan_in, scan_out    in/out 2     two scan chains
-cfg_split_keys       in    84     {split3, split2, split1}, each {ABOVE, parent key[26:0]}; steady from
-                                  the end of the load phase to the end of the tile
-cfg_load             in    1      pulse: a tile's load begins (counts and fences cleared)
-cfg_run              in    1      pulse: compute begins
-cfg_drain            in    1      pulse: drain begins
+==================== ====== ====== ===================================================================
+Port                 Dir    Width  Contents
+==================== ====== ====== ===================================================================
+clk, rst_n           in     1      core clock, synchronized core reset (synchronous, active low)
+scan_en              in     1
+scan_in, scan_out    in/out 2      two scan chains
+cfg_split_keys       in     84     {split3, split2, split1}, each {ABOVE, parent key[26:0]}; steady from
+                                   the end of the load phase to the end of the tile
+cfg_load             in     1      pulse: a tile's load begins (counts and fences cleared)
+cfg_run              in     1      pulse: compute begins
+cfg_drain            in     1      pulse: drain begins
 wr_valid, wr_ready   in/out 1
-wr_pool              in    1      0: voxel beat, 1: pooled-result write
-wr_last              in    1      voxel beat: last voxel of this lane's share
-wr_data              in    95     voxel: {halo, key[29:0], feature[63:0]};
-                                  pooled: [71:64] entry index, [63:0] feature
+wr_pool              in     1      0: voxel beat, 1: pooled-result write
+wr_last              in     1      voxel beat: last voxel of this lane's share
+wr_data              in     95     voxel: {halo, key[29:0], feature[63:0]};
+                                   pooled: [71:64] entry index, [63:0] feature
 req_out_valid/ready  out/in 1
-req_out_dest         out   2      owner lane
-req_out_data         out   36     {tag, tap[4:0], key[29:0]}
+req_out_dest         out    2      owner lane
+req_out_data         out    36     {tag, tap[4:0], key[29:0]}
 req_in_valid/ready   in/out 1
-req_in_data          in    38     {requester lane[1:0], tag, tap[4:0], key[29:0]}
+req_in_data          in     38     {requester lane[1:0], tag, tap[4:0], key[29:0]}
 rsp_out_valid/ready  out/in 1
-rsp_out_dest         out   2      requester lane
-rsp_out_data         out   71     {tag, tap[4:0], hit, feature[63:0]}
-rsp_in_valid         in    1      no ready: the lane always takes a response
-rsp_in_data          in    71     as rsp_out_data
+rsp_out_dest         out    2      requester lane
+rsp_out_data         out    71     {tag, tap[4:0], hit, feature[63:0]}
+rsp_in_valid         in     1      no ready: the lane always takes a response
+rsp_in_data          in     71     as rsp_out_data
 tap_valid/ready      out/in 1
-tap_data             out   71     pair: {0, tag, tap[4:0], feature[63:0]};
-                                  end marker: {1, tag, 60'b0, last, entry index[7:0]}
+tap_data             out    71     pair: {0, tag, tap[4:0], feature[63:0]};
+                                   end marker: {1, tag, 60'b0, last, entry index[7:0]}
 drain_valid/ready    out/in 1
-drain_data           out   91     {parent key[26:0], pooled feature[63:0]}
-stat_done            out   1      pulse: the lane's last end marker has moved (or it had no center)
-stat_drained         out   1      pulse: the lane's last drain beat has moved (or it had none)
-stat_spare           out   1      from a register whose input is 0; reserved for the parity change
-==================== ===== ====== ===================================================================
+drain_data           out    91     {parent key[26:0], pooled feature[63:0]}
+stat_done            out    1      pulse: the lane's last end marker has moved (or it had no center)
+stat_drained         out    1      pulse: the lane's last drain beat has moved (or it had none)
+stat_spare           out    1      from a register whose input is 0; reserved for the parity change
+==================== ====== ====== ===================================================================
 
 ``sce_mac``
 ^^^^^^^^^^^
 
-==================== ===== ====== ===================================================================
-Port                 Dir   Width  Contents
-==================== ===== ====== ===================================================================
-clk, rst_n           in    1
-scan_en              in    1
+==================== ====== ====== ===================================================================
+Port                 Dir    Width  Contents
+==================== ====== ====== ===================================================================
+clk, rst_n           in     1
+scan_en              in     1
 scan_in, scan_out    in/out 2
-cfg_bank             in    1      weight bank of the running tile; steady through the compute phase
-cfg_run              in    1      pulse: compute begins (read rows 54 and 55 of cfg_bank)
+cfg_bank             in     1      weight bank of the running tile; steady through the compute phase
+cfg_run              in     1      pulse: compute begins (read rows 54 and 55 of cfg_bank)
 wr_valid/ready       in/out 1
-wr_data              in    73     {bank, beat index[7:0] (0 to 223), data[63:0]}
+wr_data              in     73     {bank, beat index[7:0] (0 to 223), data[63:0]}
 tap_valid/ready      in/out 1
-tap_data             in    73     {lane[1:0], a lane's tap_data}
+tap_data             in     73     {lane[1:0], a lane's tap_data}
 out_valid/ready      out/in 1
-out_data             out   75     {lane[1:0], last, entry index[7:0], feature[63:0]} (after ReLU)
-==================== ===== ====== ===================================================================
+out_data             out    75     {lane[1:0], last, entry index[7:0], feature[63:0]} (after ReLU)
+==================== ====== ====== ===================================================================
 
 Top units
 ---------
@@ -319,12 +319,12 @@ clk      889 ps   all        core
 axi_clk  1,778 ps top        synchronous half rate, rising edges in phase with clk
 ======== ======== ========== ==========================================================
 
-======= ============= ========= ======================================
+======= ============= =========== ======================================
 Mode    ``test_mode`` ``scan_en`` Clocks
-======= ============= ========= ======================================
-func    0             0         as above
-shift   1             1         both at 10 ns from the tester
-======= ============= ========= ======================================
+======= ============= =========== ======================================
+func    0             0           as above
+shift   1             1           both at 10 ns from the tester
+======= ============= =========== ======================================
 
 Full scan uses mux-D flops. ASAP7's scan flops have no asynchronous reset, so every
 reset in the RTL is synchronous. Chains hold one clock domain each, and each
