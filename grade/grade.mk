@@ -131,3 +131,10 @@ check-pins-1250: layout-final eco
 	done; \
 	python3 scripts/compare_pins.py --def $(GRADE_PIN_REFERENCE_sce_top) $(GRADE_BUILD)/sce_top/6_final.def || failed=1; \
 	test $$failed -eq 0
+
+# BENCH
+# Every run of the parity change's patched bench, with the checks bound into the
+# lanes, on the grade's RTL
+.PHONY: bench-1250
+bench-1250: grade-rtl eco-tb
+	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL=$(GRADE_RTL) ECO_BENCH_BUILD=$(or $(GRADE_BENCH_BUILD),$(GRADE_BUILD)/bench)

@@ -76,7 +76,7 @@ CI_STEP_benches = $(MAKE) bench BENCH_BUILD=$(CI_BUILD)/bench && \
 # checks bound into the lanes
 CI_STEP_bench_1250 = $(MAKE) grade-rtl eco-tb && \
 	{ $(call ci_signoff,signoff/sce_top_1250.toml,--only $(CI_BENCH_CHECKS),bench_1250,$(CI_THREADS)); } && \
-	$(MAKE) eco-bench ECO_BENCH_RTL=$(GRADE_RTL) ECO_BENCH_BUILD=$(CI_BUILD)/bench_1250_own
+	$(MAKE) bench-1250 GRADE_BENCH_BUILD=$(CI_BUILD)/bench_1250_own
 
 # ORDER
 ci-place_sce_lane: ci-synth_sce_lane
