@@ -226,8 +226,8 @@ grade's section of the plan and its budgets after the first read of release 1.1 
      - moderate
      - No such change: ``ld_ready`` already leaves a register whose rule counts the
        beat in flight, and the grade keeps it.
-     - The bench's load runs; a pin trace of all 13 runs equal to the 1,125 MHz RTL's
-       (run ``grade-rtl``).
+     - The bench's load runs; ``make check-trace-1250``, a pin trace of all 13 runs
+       equal to the 1,125 MHz RTL's with the parity change (run ``grade-1250``).
    * - GR-6
      - The request crossing has about 6 ps to spare across both halves, before the
        loss of flat timing against a block.

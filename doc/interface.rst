@@ -272,3 +272,14 @@ While the control domain is in reset:
 Once a domain leaves reset, its ports accept a transfer in the first cycle that their
 ready is high, and the first access after a reset is served like any other.
 In test mode (``test_mode`` high) both resets reach the logic directly from their pins.
+
+The 1,250 MHz grade
+-------------------
+
+The grade has the same ports, streams, registers and resets, and every pin behaves the
+same cycle for cycle, with ``clk`` at 800 ps and ``axi_clk`` at 1,600 ps. Inside the
+top, ``st_ready`` drives one gate, which enables the store register's clock and its
+other uses, and the handshake registers stand beside their pins. A pin trace of all
+13 runs of the locked testbench on the grade's RTL equals the 1,125 MHz RTL's with the
+parity change (``make check-trace-1250``, run ``grade-1250``). The port timing at 800 ps is in *Bojnurd-SCE budgets* (section The
+1,250 MHz grade).

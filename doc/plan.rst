@@ -556,7 +556,8 @@ enables a clock gate for the 96 ``st_data`` flops and steers every other use of 
 pin, so the pin sees one load in place of 97 enables. ``st_valid`` stays on the free
 clock, so its reset acts while a held beat keeps the gate closed, and the data flops
 need no reset. The port's behaviour is unchanged cycle for cycle: a pin trace of all
-13 bench runs matched the 1,125 MHz RTL's (run ``grade-rtl``).
+13 bench runs equals the 1,125 MHz RTL's with the parity change
+(``make check-trace-1250``, run ``grade-1250``).
 
 Power and spares
 ^^^^^^^^^^^^^^^^

@@ -74,6 +74,7 @@ checks-1250: grade-rtl
 	@failed=0; \
 	$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS) || failed=1; \
 	$(MAKE) --no-print-directory check-pins-1250 || { failed=1; echo "check-pins-1250 failed"; }; \
+	$(MAKE) --no-print-directory check-trace-1250 || { failed=1; echo "check-trace-1250 failed"; }; \
 	test $$failed -eq 0
 
 # BUILD AND SIGN-OFF
@@ -138,3 +139,42 @@ check-pins-1250: layout-final eco
 .PHONY: bench-1250
 bench-1250: grade-rtl eco-tb
 	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL=$(GRADE_RTL) ECO_BENCH_BUILD=$(or $(GRADE_BENCH_BUILD),$(GRADE_BUILD)/bench)
+
+# PORT TRACE
+# The scratchpad pins of every cycle of every run of the patched bench, on the
+# grade's RTL against the parity change's: the grade's port must behave the same
+# cycle for cycle. The self-test compares the change's RTL with the frozen RTL,
+# whose parity run ends differently, and must fail.
+GRADE_TRACE := $(GRADE_BUILD)/trace
+
+# $(1) side, $(2) RTL folder
+define GRADE_TRACE_SIDE
+	mkdir -p $(GRADE_TRACE)/$(1)
+	sed -e 's#^-y rtl/#-y $(2)/#' -e 's#^tb/#$(ECO_TB)/#' $(ECO_TB)/sce_tb.f > $(GRADE_TRACE)/$(1)/sce_tb.f
+	echo +incdir+$(ECO_TB) >> $(GRADE_TRACE)/$(1)/sce_tb.f
+	echo tests/trace/port_trace.sv >> $(GRADE_TRACE)/$(1)/sce_tb.f
+	$(call bench_compile,sce_tb,$(GRADE_TRACE)/$(1)/sce_tb.f,$(GRADE_TRACE)/$(1))
+	$(foreach run,$(ECO_BENCH_RUNS),$(GRADE_TRACE)/$(1)/obj/Vsce_tb +verilator+quiet $(BENCH_ARGS_$(run)) \
+	  +period_ns=$(BENCH_PERIOD) +trace_file=$(GRADE_TRACE)/$(1)/$(run).txt > $(GRADE_TRACE)/$(1)/$(run).log 2>&1 || true
+	)
+endef
+
+# $(1) reference side, $(2) side
+grade_trace_compare = failed=0; for run in $(ECO_BENCH_RUNS); do \
+	  test -s $(GRADE_TRACE)/$(1)/$$run.txt && test -s $(GRADE_TRACE)/$(2)/$$run.txt \
+	    || { echo "no trace of $$run"; failed=1; continue; }; \
+	  cmp -s $(GRADE_TRACE)/$(1)/$$run.txt $(GRADE_TRACE)/$(2)/$$run.txt \
+	    || { echo "$$run: the pins differ from cycle $$(cmp $(GRADE_TRACE)/$(1)/$$run.txt $(GRADE_TRACE)/$(2)/$$run.txt | awk '{print $$NF}') on"; failed=1; }; \
+	done; test $$failed -eq 0
+
+.PHONY: check-trace-1250
+check-trace-1250: grade-rtl eco-rtl eco-tb
+	$(call GRADE_TRACE_SIDE,grade,$(GRADE_RTL))
+	$(call GRADE_TRACE_SIDE,change,$(ECO_RTL))
+	$(call GRADE_TRACE_SIDE,frozen,rtl)
+	@if ( $(call grade_trace_compare,change,frozen) ) > $(GRADE_TRACE)/selftest.log 2>&1; then \
+	  echo "FAIL port trace selftest: the frozen RTL's pins equal the change's"; exit 1; \
+	else echo "PASS port trace selftest: $$(head -n 1 $(GRADE_TRACE)/selftest.log)"; fi
+	@( $(call grade_trace_compare,change,grade) ) \
+	  && echo "PASS port trace: the grade's scratchpad pins equal the change's in every cycle of $(words $(ECO_BENCH_RUNS)) runs" \
+	  || { echo "FAIL port trace"; exit 1; }
