@@ -95,3 +95,36 @@ corners, SDC and chain list, and the
 top's GDS merged with the changed lane, with the top's LEF and Liberty at three
 corners written again over the changed lane's views of each corner. The top's own
 layout, netlist, parasitics and constraints are unchanged by the change.
+
+The 1,250 MHz grade
+-------------------
+
+The grade drops into the place of the 1,125 MHz engine: the same die of 415.152 x
+222.21 um, the same pins on the same layers and shapes, the same bump map and supply
+straps, and the same ports, registers and resets. What the chip sees differently:
+
+- ``clk`` runs at 800 ps and ``axi_clk`` at 1,600 ps, still a synchronous half-rate
+  clock in phase with ``clk``. The scratchpad channels keep 578 ps outside the block,
+  the AXI ports 50% of ``axi_clk`` (800 ps), and the test ports 10% in functional
+  mode. The top's insertion is 278 ps at SS, with 13 ps of skew (run ``grade-1250``).
+- Power at the sign-off workload (typical corner) is 32.3 mW for each lane, 27.9 mW
+  for the multiply array and 166.2 mW in all, against 148.96 mW for release 1.1. The
+  summed static drop is 1.82% on each rail (top 1.15% and 1.17%, lane 0.67% and
+  0.65%).
+- Every flop is on a chain but the reset synchronizers' stages. The spare flops are on
+  the chains too, so the chain lengths differ from release 1.1's:
+
+  ================================= ========= =====================
+  Top chains                        Flops     Polarity at the port
+  ================================= ========= =====================
+  0, 2, 6, 8 (lanes' chain 0)       2,595     inverted
+  1, 3, 7, 9 (lanes' chain 1)       2,594     true
+  4 (multiply array's chain 0)      2,567     inverted
+  5 (multiply array's chain 1)      2,567     inverted
+  10 (top, ``clk``)                 3,234     true
+  11 (top, ``axi_clk``)             67        inverted
+  ================================= ========= =====================
+
+``make handoff-1250`` collects the grade's views in ``build/handoff/g1250/LEVEL``: GDS,
+netlist, SPEF, abstract LEF, Liberty at three corners, the SDC of both modes (the
+functional one at 800 ps) and each level's chain list.

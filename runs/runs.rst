@@ -319,3 +319,25 @@ something are beside this file.
      - 0
      - as in signoff-closure and eco-scan
      - ``release-1.1.rst``
+   * - read-1250
+     - 6e4ff51
+     - all
+     - release 1.1's routed levels timed at 800 ps, --only slack
+     - -71.7, -54.2, -55.2
+     - -
+     - +8.7, +8.1, +2.1
+     - -
+     - -
+     - as in release-1.1
+     - ``grade-1250-read.rst``
+   * - grade-1250
+     - 23cc71e
+     - all (1,250 MHz grade)
+     - whole sign-off, PASS at every level; make checks-1250 PASS
+     - +21.6, +18.1, +9.2
+     - 0
+     - +8.2, +6.9, +6.9
+     - 0
+     - 0
+     - 52.4%, 55.1% (floorplan)
+     - ``grade-1250.rst``
