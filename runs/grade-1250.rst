@@ -46,13 +46,11 @@ What failed on the way
   high in the core's first reset cycle (review GR-2), so the grade keeps one
   synchronizer for the core and the pins.
 - The store gate in RVT missed at the top, as above.
-- Sign-off's mutant draw of the grade top found a new survivor, ``sce_skid.sv`` line 53
-  (``u_weight_port.spare_valid`` held at 1): the weight port's spare entry is never
-  used, since the array takes a beat every cycle, and the top's proof cannot see into
-  the array. Of eight mutants made by hand in the port's new lines, two survive the
-  locked bench: ``store_take`` as ``st_ready`` alone, which a store sink that waits for
-  ``st_valid`` would show, and ``ready_seen`` held at 1, which needs a stall of the end
-  beat. Both are listed as weaknesses.
+- Of eight mutants made by hand in the port's new lines and run through the locked
+  bench, two survive: ``store_take`` as ``st_ready`` alone, which a store sink that
+  waits for ``st_valid`` would show, and ``ready_seen`` held at 1, which needs a stall
+  of the end beat. Both are listed as weaknesses. These were run on the draft with two
+  synchronizers, whose store logic is the final one.
 
 Whole sign-off
 --------------
@@ -87,9 +85,11 @@ cycles per voxel                 20.66          20.66          20.66
   2,595 and 2,594 flops, array 2,567 and 2,567, top 3,234 and 67. The four-state reset
   check passed, and so did the pin check against release 1.1 (591 lane pins, 238
   array pins, 325 top pins, the five partition places) and the port trace.
-- Mutant survivors: the lanes' known ``lane_port.sv`` line 23 and ``lane_probe.sv``
-  line 651, and at the top ``sce_skid.sv`` line 53 as above. Mutant 94 was set aside
-  by rule.
+- Mutant survivors: at the lane ``lane_port.sv`` line 23, ``lane_gather.sv`` line 87
+  and ``lane_probe.sv`` line 213; at the array ``mac_requant.sv`` lines 164 and 166 and
+  ``mac_weights.sv`` line 69; at the top ``lane_port.sv`` line 23 and ``lane_probe.sv``
+  line 651. Sign-off set aside the array's mutant 98 and the top's mutant 94
+  (``lane_probe.sv`` line 650) by rule.
 
 Power and leakage
 -----------------

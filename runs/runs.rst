@@ -341,3 +341,14 @@ something are beside this file.
      - 0
      - 52.4%, 55.1% (floorplan)
      - ``grade-1250.rst``
+   * - release-2.0
+     - 1e48e64
+     - all (1,250 MHz grade)
+     - make signoff-1250 with the release bars from a clean clone, PASS at every level; checks-1250 PASS; release 1.1's build equal
+     - +21.6, +18.1, +9.2
+     - 0
+     - +8.2, +6.9, +6.9
+     - 0
+     - 0
+     - 52.4%, 55.1% (floorplan)
+     - ``release-2.0.rst``
