@@ -19,7 +19,7 @@ synthesis at 800 ps, 1,125 MHz settings   +16.7 ps     +10.4 ps     -           
 spares by unit on the chains              +21.6 ps     +18.1 ps     -            grade-1250
 top, port cells at the pins, ICGx1 RVT    -            -            -16.7 ps     grade-1250
 store gate as ICGx4 SLVT                  -            -            +9.2 ps      grade-1250
-whole sign-off                            +21.6 ps       +18.1 ps        +9.2 ps        grade-1250
+whole sign-off                            +21.6 ps     +18.1 ps     +9.2 ps      grade-1250
 ========================================= ============ ============ ============ =========
 
 Setup slack at SS from sign-off, ``--only slack,electrical`` runs between layouts.
@@ -32,8 +32,8 @@ Setup slack at SS from sign-off, ``--only slack,electrical`` runs between layout
   array +18.1 ps.
 - The top's first layout read the port's two handshake outputs within 2 ps and the
   store clock gate's enable 9 to 22 ps short at the clock tree. Once the registers,
-  the reset gates and the gate stood beside their pins, the outputs kept +40 ps, but
-  the gate's enable still missed by 16.7 ps at sign-off: its clock pin sits about
+  the reset gates and the gate stood beside their pins, the outputs met (+40 ps in
+  the final layout), but the gate's enable still missed by 16.7 ps at sign-off: its clock pin sits about
   109 ps ahead of the registers' mean arrival and the RVT ``ICGx1`` needs 63 ps of
   setup. The SLVT ``ICGx4`` needs 37 ps and drives the store flops' tree from one
   cell, and the path then met.
