@@ -29,13 +29,20 @@ ECO_ARRAY     := $(call layout_dir,sce_mac)
 # here instead of landing in the wrong place.
 eco-rtl: $(ECO_RTL)/.patched
 
+# $(1) folder that gets the copy as rtl/, $(2) patches in the order they apply
+define patched_rtl
+	rm -rf $(1)/rtl
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	for file in $(2); do \
+	  patch -p1 -d $(1) --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$file \
+	    || { rm -rf $(1)/rtl; echo "$$file does not apply to rtl/"; exit 1; }; \
+	done
+	touch $(1)/rtl/.patched
+endef
+
 $(ECO_RTL)/.patched: $(ECO_PATCH) $(ECO_RTL_FILES)
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_BUILD)
-	cp -r rtl $(ECO_RTL)
-	patch -p1 -d $(ECO_BUILD) --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $(ECO_PATCH) \
-	  || { rm -rf $(ECO_RTL); echo "$(ECO_PATCH) does not apply to rtl/"; exit 1; }
-	touch $@
+	$(call patched_rtl,$(ECO_BUILD),$(ECO_PATCH))
 
 # PATCHED LANE SYNTHESIS
 # With its inner stages, which guide the equivalence check of the change

@@ -5,20 +5,12 @@
 GRADE_BUILD   ?= build/g1250
 GRADE_RTL     := $(GRADE_BUILD)/rtl
 GRADE_PATCHES := eco/parity.patch $(wildcard grade/rtl_1250.patch)
-GRADE_RTL_FILES := $(sort $(wildcard rtl/*/*.sv))
 
 .PHONY: grade-rtl
 grade-rtl: $(GRADE_RTL)/.patched
 
-$(GRADE_RTL)/.patched: $(GRADE_PATCHES) $(GRADE_RTL_FILES)
-	rm -rf $(GRADE_RTL)
-	mkdir -p $(GRADE_BUILD)
-	cp -r rtl $(GRADE_RTL)
-	for file in $(GRADE_PATCHES); do \
-	  patch -p1 -d $(GRADE_BUILD) --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$file \
-	    || { rm -rf $(GRADE_RTL); echo "$$file does not apply to rtl/"; exit 1; }; \
-	done
-	touch $@
+$(GRADE_RTL)/.patched: $(GRADE_PATCHES) $(ECO_RTL_FILES)
+	$(call patched_rtl,$(GRADE_BUILD),$(GRADE_PATCHES))
 
 ifeq ($(GRADE),1250)
 $(sort $(SYNTH_RTL_sce_lane) $(SYNTH_RTL_sce_mac) $(SYNTH_RTL_sce_top)): $(GRADE_RTL)/.patched ;

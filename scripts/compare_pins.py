@@ -95,7 +95,7 @@ def main():
         if not old_blocks:
             sys.exit("FAIL pins: the reference DEF places no partition")
         subject = f"top: {len(new_pins)} pins, {len(new_blocks)} partitions"
-    if not (old_pins if args.lef else old_pins):
+    if not old_pins:
         sys.exit("FAIL pins: the reference has no pins")
     verdict = "PASS" if differences == 0 else "FAIL"
     print(f"{verdict} pins {subject}, {differences} differences from the reference")
