@@ -330,6 +330,17 @@ something are beside this file.
      - -
      - as in release-1.1
      - ``grade-1250-read.rst``
+   * - grade-1250-icg1
+     - 23cc71e (before the store gate setting)
+     - sce_top (1,250 MHz grade)
+     - --only slack,electrical, FAIL: the store clock gate's enable
+     - -16.7
+     - -20.6
+     - +3.2
+     - -
+     - -
+     - -
+     - ``grade-1250.rst``
    * - grade-1250
      - 23cc71e
      - all (1,250 MHz grade)
