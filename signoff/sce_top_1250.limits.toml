@@ -51,3 +51,10 @@ max = 24
 figure = "die_area_um2"
 min = 92250.0
 max = 92252.0
+
+# Power envelope of the 1,125 MHz engine (148.96 mW, release 1.1), so that the
+# chip's supply and thermal plan serve both grades: the whole engine, the
+# partitions' own runs included, on the sign-off workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 149.0
