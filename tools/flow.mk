@@ -27,8 +27,9 @@ LAYOUT_TOP_PLACE_HOOK ?= tools/hooks/top_place.tcl
 layout_dir     = $(LAYOUT_BUILD)/$(1)
 layout_config  = $(or $(LAYOUT_CONFIG_$(1)),flow/$(1)/config.mk)
 # A grade's config.mk includes the level's own and changes a few settings, so
-# both count in its stage digests
-layout_configs = $(sort flow/$(1)/config.mk $(call layout_config,$(1)))
+# both count in its stage digests, the level's own first, with the files that
+# LAYOUT_CONFIG_SHARED names for settings that several levels include
+layout_configs = flow/$(1)/config.mk $(filter-out flow/$(1)/config.mk,$(call layout_config,$(1)) $(LAYOUT_CONFIG_SHARED))
 layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),build/synth/$(1)/synth.v)
 layout_sdc     = $(or $(LAYOUT_SDC_$(1)),constraints/$(1)_func.sdc)
 layout_stamp   = $(LAYOUT_BUILD)/$(1)/stages/$(2)
