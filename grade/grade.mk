@@ -170,3 +170,4 @@ check-trace-1250: grade-rtl eco-rtl eco-tb
 	@( $(call grade_trace_compare,change,grade) ) \
 	  && echo "PASS port trace: the grade's scratchpad pins equal the change's in every cycle of $(words $(ECO_BENCH_RUNS)) runs" \
 	  || { echo "FAIL port trace"; exit 1; }
+include grade/power.mk
