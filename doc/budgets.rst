@@ -213,3 +213,27 @@ from the clock with short wires. The reset gate's other input comes from the cor
 reset synchronizer beside the pins, through its test bypass, about 140 ps with SLVT
 cells. The test ports keep 10% outside in functional mode, as in the 1,125 MHz design.
 The reset input's bound is 400 ps (half a period), as before.
+
+Power of the grade
+^^^^^^^^^^^^^^^^^^
+
+The engine's power is the sum of four lanes, the array and the top's own cells, each
+from its own sign-off run on the workload at the typical corner, and must stay at or
+below 149.0 mW, the 1,125 MHz engine's envelope. The macros' fixed figures (2.45 mW
+for each lane macro, 3.34 mW for each weight bank, 45.88 mW in all) and leakage
+(2.55 mW in release 2.0) are outside any lever. We keep about 1 mW for the gates' own
+power and layout noise.
+
+============ ============== ============== ============== ===================================
+Level        Release 2.0    Saving         Budget 2.1     Lever
+============ ============== ============== ============== ===================================
+``sce_lane`` 32.34 mW       10.56 mW       21.8 mW        clock gates at the four SRAMs
+``sce_mac``  27.86 mW       3.80 mW        24.1 mW        clock gates at the two weight banks
+``sce_top``  8.98 mW        none           9.0 mW         none; spare cells added
+engine       166.21 mW      46.0 mW        120.3 mW       limit 149.0 mW
+============ ============== ============== ============== ===================================
+
+The lane's budget is the read's 32.34 mW less the four macros' idle clock-pin power,
+3.36 mW times the share of idle cycles (54.0%, 72.9%, 87.8% and 99.3%). The budgets
+leave 28.7 mW, and the levers held in reserve (plan, section "Power recovery") about
+8 mW more.

@@ -573,3 +573,91 @@ Every flop of the grade is on a scan chain, the parity registers included, apart
 the reset synchronizer stages. Spare gates and spare scan flops stand beside every unit
 of the lane and the array, and the spare flops are stitched into the chains like the
 others.
+
+Power recovery (release 2.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade must come back within the 1,125 MHz engine's power, at most 149.0 mW for the
+whole engine on the sign-off workload at the typical corner, at 800 ps, with the
+function, the cycles, the pins and every other target of the grade unchanged. Release
+2.0 takes 166.21 mW (run ``power-read-2.0``, ``make power-read`` on release 2.0's
+build, record in ``runs/power-1250.rst``).
+
+The first read changes the plan. We had taken the macros as a fixed 2.45 or 3.34 mW per
+instance, which left 117.78 mW of logic, clock and wires to cut 17.21 mW from. Sign-off's
+power adds those figures to what the macros' Liberty views state, and each view charges
+its clock pin 1.345 pJ on every edge, enabled or not: 3.36 mW per macro at 800 ps, or
+60.5 mW over the 18 macros. The macro group is 23.82 mW of a lane's 32.34 mW and
+14.10 mW of the array's 27.86 mW. The logic, flops, clock buffers and wires that
+gating could reach are only 8.53 mW a lane, 14.05 mW at the array and 8.98 mW at the
+top, 57.2 mW in all, and the register banks that the plan would have gated change in
+few cycles but hold only part of that.
+
+The macros are enabled in few cycles of the workload:
+
+============ ========================================= ========= ==================
+Level        Macro                                     Enabled   Clock pin power
+============ ========================================= ========= ==================
+``sce_lane`` ``u_k0`` (key bank 0)                     46.0%     3.36 mW
+``sce_lane`` ``u_k1`` (key bank 1)                     27.1%     3.36 mW
+``sce_lane`` ``u_f0`` (feature bank 0)                 12.2%     3.36 mW
+``sce_lane`` ``u_f1`` (feature bank 1)                 0.7%      3.36 mW
+``sce_mac``  weight bank 0                             86.8%     3.36 mW
+``sce_mac``  weight bank 1                             0.0%      3.36 mW
+============ ========================================= ========= ==================
+
+So the first lever is a clock gate in each SRAM wrapper, enabled by the macro's own
+enable, which stops the macro's clock in the cycles that do not access it. The macro
+then sees an edge only in the cycles in which it reads or writes, exactly as before,
+and its read port holds its last word in the other cycles.
+
+============ ===================== ============ ===================================================
+Level        Unit                  Saving       Timing cost at 800 ps
+============ ===================== ============ ===================================================
+``sce_lane`` key and feature banks 10.56 mW     gate enable from the probe engine at 839 ps (SS),
+                                                SLVT gate (about 40 ps setup): about +25 ps
+``sce_mac``  weight banks          3.80 mW      enable from a port register, 460 ps slack
+``sce_top``  none                  0            none; tree rebuilt over the new views
+engine                             46.0 mW      expected 120.2 mW, 28.8 mW below the target
+============ ===================== ============ ===================================================
+
+- Enable setup. The gate's enable is the macro's enable, a late signal in the lane
+  (``u_f0``: 839 ps at SS, from the probe engine's wait state). The gate stands beside
+  the macro's clock pin and takes the clock from the net that feeds the nearest
+  register's leaf buffer, in place of the buffer that release 2.0 put there, so its
+  clock pin leads the registers' by one buffer (about 35 ps). The SLVT ``ICGx2`` needs
+  about 40 ps of setup, the RVT one 60. The lane's gates are SLVT, the array's RVT.
+- Insertion at the boundaries. The gates replace buffers of the same depth and the
+  registers' tree does not change, so the partitions' insertion at their clock pins
+  stays where release 2.0 had it (lane 160 ps, array 170 ps). The top's delay stages
+  are derived again from the new views by ``top_cts_post.tcl``, as for release 2.0.
+- Hold at FF. The enables come from registers through logic. The flow repairs hold
+  with its 8 ps margin, and sign-off's fast corner reads it.
+- Reset. The macros have no reset and their enable is the same signal in reset as
+  before, so a macro sees the same accesses in every cycle, reset included.
+- Scan. Each gate's test enable is ``scan_en``, so every macro is clocked in shift, as
+  before. The macros are not on the chains.
+- Behaviour. No register takes a different value: the only change is at the macros'
+  clock pins, and no register loads a macro's read port in a cycle after an idle one
+  (the probe's ``read_data`` loads on ``issue_valid``, the result's ``pooled`` on
+  ``read_first``, the array's ``row_weights`` on ``fetch_pair``). The port trace,
+  the bench and the equivalence check show it (design review, section "Power recovery").
+
+The levers we had planned before the read (register banks, data gating, the clock tree,
+sizing) stay in reserve, since the target is met without them, and each of them adds an
+enable or a gate to paths that hold 10 to 20 ps at 800 ps.
+The first read gives their size:
+
+- Register banks with a feedback multiplexer: the gather's hit buffer (1,120 flops,
+  1.62 mW a lane, loaded in under 1% of cycles), the result's drain port (0.29 mW),
+  the probe's context addresses (0.24 mW), the top's load FIFO (0.57 mW). Gating the
+  lanes' hit buffers alone would save about 6 mW for the engine.
+- Data gating of the response crossbar's destination registers (0.53 mW at the top).
+- The clock tree (2.4 mW a lane, 2.0 mW at the array, 2.4 mW at the top), and sizing
+  and Vt (about 0.6 mW).
+
+The change is one patch, ``grade/rtl_power.patch``, applied after
+``grade/rtl_1250.patch``: the SRAM wrappers gain a test enable and a clock gate, and
+the lane and the array connect ``scan_en`` to them. The layout's part is the pair of
+clock-tree hooks ``cts_detach_gates.tcl`` and ``cts_attach_gates.tcl`` in the lane's and
+the array's ``config_1250.mk``. The 1,125 MHz build reads none of these.
