@@ -1,22 +1,15 @@
-proc need { name } {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    puts "FAIL flat: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file dirname [info script]]/sta_setup.tcl
 
-set corner [need FLAT_CORNER]
-set mode [need FLAT_MODE]
-set top_netlist [need FLAT_TOP_NETLIST]
-set top_spef [need FLAT_TOP_SPEF]
-set blocks [need FLAT_BLOCKS]
+set corner [need flat FLAT_CORNER]
+set mode [need flat FLAT_MODE]
+set top_netlist [need flat FLAT_TOP_NETLIST]
+set top_spef [need flat FLAT_TOP_SPEF]
+set blocks [need flat FLAT_BLOCKS]
 set label "$corner $mode"
 set sdc constraints/sce_top_$mode.sdc
 if { [info exists ::env(FLAT_SDC_$mode)] } {
   set sdc $::env(FLAT_SDC_$mode)
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set inputs [list $top_netlist $top_spef $sdc]
 foreach { module netlist spef } $blocks {
@@ -40,16 +33,7 @@ foreach { module netlist spef } $blocks {
 }
 
 # LIBRARIES
-# The SRAM macros have a typical view only, which stands in at every corner
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_kit_libraries $corner
 
 # NETLISTS
 read_verilog $top_netlist
@@ -91,7 +75,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # REPORT
-set report_dir [need FLAT_REPORTS]
+set report_dir [need flat FLAT_REPORTS]
 file mkdir $report_dir
 set report $report_dir/${corner}_${mode}.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report

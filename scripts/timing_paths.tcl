@@ -4,19 +4,14 @@
 # PATHS_SPEF, PATHS_SDC, PATHS_CORNER (SS or FF), PATHS_TOP (module),
 # PATHS_LIBS (extra Liberty files: the partitions' views of that corner),
 # PATHS_OUT (TSV). A missing input fails.
-proc need { name } {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    puts "FAIL paths: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
-set netlist [need PATHS_NETLIST]
-set spef [need PATHS_SPEF]
-set sdc [need PATHS_SDC]
-set corner [need PATHS_CORNER]
-set top [need PATHS_TOP]
-set out [need PATHS_OUT]
+source [file dirname [info script]]/sta_setup.tcl
+
+set netlist [need paths PATHS_NETLIST]
+set spef [need paths PATHS_SPEF]
+set sdc [need paths PATHS_SDC]
+set corner [need paths PATHS_CORNER]
+set top [need paths PATHS_TOP]
+set out [need paths PATHS_OUT]
 set extra [expr { [info exists ::env(PATHS_LIBS)] ? $::env(PATHS_LIBS) : "" }]
 foreach file [concat $netlist $spef $sdc $extra] {
   if { ![file readable $file] } {
@@ -24,16 +19,7 @@ foreach file [concat $netlist $spef $sdc $extra] {
     exit 1
   }
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_kit_libraries $corner
 foreach lib $extra {
   read_liberty $lib
 }
