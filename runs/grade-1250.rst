@@ -110,8 +110,9 @@ engine, total                   148.96 mW         166.21 mW         +11.6%
 
 The clock costs 11.1% by itself. The rest is the SLVT cells: the array went from 8.4%
 to 13.5% SLVT and the top from 4.7% to 15.1%, while the lane rose only from 3.7% to 4.1%
-of a netlist mapped for 800 ps. Leakage stays below 1% of the total at the typical
-corner; at SS it is about seven times larger.
+of a netlist mapped for 800 ps. Leakage is 2.55 mW of the engine's 166.21 mW at the
+typical corner (1.5%, 1.7% of a lane); at SS it is about seven times larger. (This
+sentence said "below 1%" until the power read of release 2.1 corrected it.)
 
 Pictures
 --------
