@@ -4,7 +4,7 @@
 # grade unchanged or stops here where a hunk no longer matches.
 GRADE_BUILD   ?= build/g1250
 GRADE_RTL     := $(GRADE_BUILD)/rtl
-GRADE_PATCHES := eco/parity.patch $(wildcard grade/rtl_1250.patch)
+GRADE_PATCHES := eco/parity.patch grade/rtl_1250.patch grade/rtl_power.patch
 
 .PHONY: grade-rtl
 grade-rtl: $(GRADE_RTL)/.patched
@@ -132,11 +132,25 @@ check-pins-1250: layout-final eco
 bench-1250: grade-rtl eco-tb
 	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL=$(GRADE_RTL) ECO_BENCH_BUILD=$(or $(GRADE_BENCH_BUILD),$(GRADE_BUILD)/bench)
 
+# RELEASE 2.0
+# The grade's RTL as released before the power change, the reference of the port
+# trace and of the equivalence check of that change
+GRADE_R20         := $(GRADE_BUILD)/r20
+GRADE_R20_RTL     := $(GRADE_R20)/rtl
+GRADE_R20_PATCHES := eco/parity.patch grade/rtl_1250.patch
+
+.PHONY: grade-r20-rtl
+grade-r20-rtl: $(GRADE_R20_RTL)/.patched
+
+$(GRADE_R20_RTL)/.patched: $(GRADE_R20_PATCHES) $(ECO_RTL_FILES)
+	$(call patched_rtl,$(GRADE_R20),$(GRADE_R20_PATCHES))
+
 # PORT TRACE
-# The scratchpad pins of every cycle of every run of the patched bench, on the
-# grade's RTL against the parity change's: the grade's port must behave the same
-# cycle for cycle. The self-test compares the change's RTL with the frozen RTL,
-# whose parity run ends differently, and must fail.
+# The scratchpad pins, the AXI pins and irq of every cycle of every run of the
+# patched bench. The grade's RTL must equal release 2.0's, so that the power change
+# moves no pin in any cycle, and the parity change's, so that the grade's own store
+# path does too. The self-test compares the change's RTL with the frozen RTL, whose
+# parity run ends differently, and must fail.
 GRADE_TRACE := $(GRADE_BUILD)/trace
 
 # $(1) side, $(2) RTL folder
@@ -151,23 +165,33 @@ define GRADE_TRACE_SIDE
 	)
 endef
 
+# The first line that differs is named by the cycle that it holds.
 # $(1) reference side, $(2) side
 grade_trace_compare = failed=0; for run in $(ECO_BENCH_RUNS); do \
-	  test -s $(GRADE_TRACE)/$(1)/$$run.txt && test -s $(GRADE_TRACE)/$(2)/$$run.txt \
-	    || { echo "no trace of $$run"; failed=1; continue; }; \
-	  cmp -s $(GRADE_TRACE)/$(1)/$$run.txt $(GRADE_TRACE)/$(2)/$$run.txt \
-	    || { echo "$$run: the pins differ from cycle $$(cmp $(GRADE_TRACE)/$(1)/$$run.txt $(GRADE_TRACE)/$(2)/$$run.txt | awk '{print $$NF}') on"; failed=1; }; \
+	  reference=$(GRADE_TRACE)/$(1)/$$run.txt; trace=$(GRADE_TRACE)/$(2)/$$run.txt; \
+	  test -s $$reference && test -s $$trace || { echo "no trace of $$run"; failed=1; continue; }; \
+	  cmp -s $$reference $$trace && continue; \
+	  line=$$(cmp $$reference $$trace 2>&1 | awk '{print $$NF}'); \
+	  echo "$$run: the pins differ from cycle $$(sed -n "$${line}p" $$reference | cut -d' ' -f1) on"; \
+	  sed -n "$${line}s/^/  $(1) /p" $$reference; sed -n "$${line}s/^/  $(2) /p" $$trace; \
+	  failed=1; \
 	done; test $$failed -eq 0
 
 .PHONY: check-trace-1250
-check-trace-1250: grade-rtl eco-rtl eco-tb
+check-trace-1250: grade-rtl grade-r20-rtl eco-rtl eco-tb
 	$(call GRADE_TRACE_SIDE,grade,$(GRADE_RTL))
+	$(call GRADE_TRACE_SIDE,r20,$(GRADE_R20_RTL))
 	$(call GRADE_TRACE_SIDE,change,$(ECO_RTL))
 	$(call GRADE_TRACE_SIDE,frozen,rtl)
 	@if ( $(call grade_trace_compare,change,frozen) ) > $(GRADE_TRACE)/selftest.log 2>&1; then \
 	  echo "FAIL port trace selftest: the frozen RTL's pins equal the change's"; exit 1; \
 	else echo "PASS port trace selftest: $$(head -n 1 $(GRADE_TRACE)/selftest.log)"; fi
-	@( $(call grade_trace_compare,change,grade) ) \
-	  && echo "PASS port trace: the grade's scratchpad pins equal the change's in every cycle of $(words $(ECO_BENCH_RUNS)) runs" \
-	  || { echo "FAIL port trace"; exit 1; }
+	@failed=0; \
+	( $(call grade_trace_compare,r20,grade) ) \
+	  && echo "PASS port trace: the grade's pins equal release 2.0's in every cycle of $(words $(ECO_BENCH_RUNS)) runs" \
+	  || { echo "FAIL port trace against release 2.0"; failed=1; }; \
+	( $(call grade_trace_compare,change,grade) ) \
+	  && echo "PASS port trace: the grade's pins equal the change's in every cycle of $(words $(ECO_BENCH_RUNS)) runs" \
+	  || { echo "FAIL port trace against the change"; failed=1; }; \
+	test $$failed -eq 0
 include grade/power.mk

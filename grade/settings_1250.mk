@@ -19,3 +19,4 @@ $(foreach level,$(GRADE_LEVELS),$(eval SYNTH_SDC_$(level) := constraints/$(level
 $(foreach level,$(GRADE_LEVELS),$(eval LAYOUT_SDC_$(level) := constraints/$(level)_1250_func.sdc))
 $(foreach level,$(GRADE_LEVELS),$(eval LAYOUT_NETLIST_$(level) := $(SYNTH_BUILD)/$(level)/synth.v))
 $(foreach level,$(GRADE_LEVELS),$(eval LAYOUT_CONFIG_$(level) := flow/$(level)/config_1250.mk))
+LAYOUT_CONFIG_SHARED := flow/grade_spares.mk

@@ -7,11 +7,16 @@ export SCAN_EXCLUDE    =
 # PLACEMENT
 # Spare gates and scan flops by unit, in place of the 1,125 MHz lane's two
 # groups for the parity change
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/grade_spares.tcl
-export UNIT_SPARE_GATES    = XOR2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AO22x1_ASAP7_75t_L
-export UNIT_SPARE_FLOP     = SDFHx1_ASAP7_75t_L
-export UNIT_SPARE_TIE      = TIELOx1_ASAP7_75t_L
-export UNIT_SPARE_EVERY    = 200
-export UNIT_SPARE_LEAST    = 2
-export UNIT_SPARE_GROUP    = 1000
+include $(FLOW_ROOT)/grade_spares.mk
 export UNIT_SPARE_SUBUNITS = u_probe?u_fence
+# The SRAM wrappers hold only their clock gates, which make them no unit
+export UNIT_SPARE_SKIP     = u_k0.* u_k1.* u_f0.* u_f1.*
+
+# CLOCK TREE
+# Each SRAM is clocked through its wrapper's clock gate, whose enable comes
+# from the probe engine. The RVT gate needs about 60 ps of setup at SS and
+# its enables kept 81 ps or more with the SLVT one (about 47 ps), so SLVT is
+# not needed there.
+export PRE_CTS_TCL     = $(FLOW_ROOT)/scripts/cts_detach_gates.tcl
+export POST_CTS_TCL    = $(FLOW_ROOT)/scripts/cts_attach_gates.tcl
+export MACRO_GATE_CELL = ICGx2_ASAP7_75t_R

@@ -2,11 +2,12 @@ include $(FLOW_ROOT)/sce_mac/config.mk
 
 # PLACEMENT
 # Spare gates and scan flops by unit
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/grade_spares.tcl
-export UNIT_SPARE_GATES    = XOR2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AO22x1_ASAP7_75t_L
-export UNIT_SPARE_FLOP     = SDFHx1_ASAP7_75t_L
-export UNIT_SPARE_TIE      = TIELOx1_ASAP7_75t_L
-export UNIT_SPARE_EVERY    = 200
-export UNIT_SPARE_LEAST    = 2
-export UNIT_SPARE_GROUP    = 1000
+include $(FLOW_ROOT)/grade_spares.mk
 export UNIT_SPARE_SUBUNITS =
+
+# CLOCK TREE
+# Each weight bank is clocked through its wrapper's clock gate, whose enable
+# is a register of the bank's port
+export PRE_CTS_TCL     = $(FLOW_ROOT)/scripts/cts_detach_gates.tcl
+export POST_CTS_TCL    = $(FLOW_ROOT)/scripts/cts_attach_gates.tcl
+export MACRO_GATE_CELL = ICGx2_ASAP7_75t_R

@@ -30,12 +30,23 @@ proc split_by_place { cells parts } {
 # UNITS
 # Synthesis names the registers, clock gates and kept cells of a unit but not
 # its gates, so a unit is measured and found by its named cells. The sub-units
-# in UNIT_SPARE_SUBUNITS are taken out of their parent and get groups of their own.
+# in UNIT_SPARE_SUBUNITS are taken out of their parent and get groups of their
+# own. Cells that match UNIT_SPARE_SKIP count for no unit.
 set subunits $::env(UNIT_SPARE_SUBUNITS)
+set skipped [expr { [info exists ::env(UNIT_SPARE_SKIP)] ? $::env(UNIT_SPARE_SKIP) : {} }]
 set units [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [[$inst getMaster] isBlock] || ![regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit] } {
+    continue
+  }
+  set skip 0
+  foreach pattern $skipped {
+    if { [string match $pattern $name] } {
+      set skip 1
+    }
+  }
+  if { $skip } {
     continue
   }
   foreach subunit $subunits {
@@ -81,7 +92,7 @@ set pitch_y [expr { round(1.08 * $dbu) }]
 set gate_masters [lmap name $::env(UNIT_SPARE_GATES) { $db findMaster $name }]
 set flop_master [$db findMaster $::env(UNIT_SPARE_FLOP)]
 set tie_master [$db findMaster $::env(UNIT_SPARE_TIE)]
-set clock_net [[$block findBTerm clk] getNet]
+set clocks [expr { [info exists ::env(UNIT_SPARE_CLOCKS)] ? $::env(UNIT_SPARE_CLOCKS) : {} }]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads_per_tie 16
 set kept {}
@@ -103,6 +114,10 @@ foreach group $groups {
     list [expr { hypot([lindex $cell 1] - $mean_x, [lindex $cell 2] - $mean_y) }] [lindex $cell 1] [lindex $cell 2]
   }]] 0]
   lassign $nearest -> centre_x centre_y
+
+  # clk, or the clock that UNIT_SPARE_CLOCKS gives the unit's registers
+  set clock_port [expr { [dict exists $clocks $unit] ? [dict get $clocks $unit] : "clk" }]
+  set clock_net [[$block findBTerm $clock_port] getNet]
 
   set members {}
   for { set index 0 } { $index < $sets } { incr index } {
@@ -171,7 +186,14 @@ close $report
 global_connect
 utl::info FLW 941 "[llength $groups] spare groups in [dict size $units] units: [llength $kept] gates and ties, $spare_flops scan flops"
 
-source $::env(FLOW_ROOT)/scripts/scan_stitch.tcl
+# CHAINS
+# A level whose own placement script runs the stitcher names that script in
+# UNIT_SPARE_STITCH_TCL, so that the chains are stitched once, with the spares
+if { [info exists ::env(UNIT_SPARE_STITCH_TCL)] } {
+  source $::env(UNIT_SPARE_STITCH_TCL)
+} else {
+  source $::env(FLOW_ROOT)/scripts/scan_stitch.tcl
+}
 
 # Gates and ties are dont_touch so that repair keeps them, and only now,
 # because odb refuses to connect a dont_touch cell. The flops stay free, since

@@ -1,7 +1,26 @@
-// Writes the scratchpad pins of every cycle to a file, so that two designs can be compared.
+// Writes the scratchpad pins, the AXI pins and irq of every cycle to a file, so that two designs can be compared.
 module port_trace (
   input logic        clk,
   input logic        rst_n,
+  input logic        axi_rst_n,
+  input logic [7:0]  s_axi_awaddr,
+  input logic        s_axi_awvalid,
+  input logic        s_axi_awready,
+  input logic [31:0] s_axi_wdata,
+  input logic [3:0]  s_axi_wstrb,
+  input logic        s_axi_wvalid,
+  input logic        s_axi_wready,
+  input logic [1:0]  s_axi_bresp,
+  input logic        s_axi_bvalid,
+  input logic        s_axi_bready,
+  input logic [7:0]  s_axi_araddr,
+  input logic        s_axi_arvalid,
+  input logic        s_axi_arready,
+  input logic [31:0] s_axi_rdata,
+  input logic [1:0]  s_axi_rresp,
+  input logic        s_axi_rvalid,
+  input logic        s_axi_rready,
+  input logic        irq,
   input logic [95:0] ld_data,
   input logic        ld_valid,
   input logic        ld_ready,
@@ -17,10 +36,17 @@ module port_trace (
       name = "trace.txt";
     file = $fopen(name, "w");
   end
+
+  // The AXI clock is the core clock halved and in phase, so one line a core cycle sees
+  // every AXI edge. Data buses are written whether or not their valid is high.
   always @(negedge clk) begin
     cycle <= cycle + 1;
-    $fwrite(file, "%0d %b %b %b %b %b %h\n", cycle, rst_n, ld_valid, ld_ready, st_valid, st_ready,
-            st_valid ? st_data : 96'd0);
+    $fwrite(file, "%0d %b%b", cycle, rst_n, axi_rst_n);
+    $fwrite(file, " ld %b%b %h st %b%b %h", ld_valid, ld_ready, ld_data, st_valid, st_ready, st_data);
+    $fwrite(file, " aw %b%b %h w %b%b %h %h b %b%b %h", s_axi_awvalid, s_axi_awready, s_axi_awaddr,
+            s_axi_wvalid, s_axi_wready, s_axi_wdata, s_axi_wstrb, s_axi_bvalid, s_axi_bready, s_axi_bresp);
+    $fwrite(file, " ar %b%b %h r %b%b %h %h irq %b\n", s_axi_arvalid, s_axi_arready, s_axi_araddr,
+            s_axi_rvalid, s_axi_rready, s_axi_rdata, s_axi_rresp, irq);
   end
 endmodule
 
