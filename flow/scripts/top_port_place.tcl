@@ -4,7 +4,9 @@ source $::env(FLOW_ROOT)/scripts/top_place.tcl
 # TOP_PORT_CELLS pairs a south pin with the instances that go beside it: the
 # handshake registers ahead of their reset gates, and the store register's
 # clock gate. An input pin also takes its buffer and the cells that the
-# buffer drives, so that st_ready keeps one short load.
+# buffer drives, so that st_ready keeps one short load. Its net is
+# dont_touch, because timing repair after the tree may take the buffer out
+# and leave the pin on logic, and sign-off wants a buffer at every port.
 foreach { port pattern } $::env(TOP_PORT_CELLS) {
   set cells {}
   foreach inst [$block getInsts] {
@@ -26,10 +28,12 @@ foreach { port pattern } $::env(TOP_PORT_CELLS) {
         }
       }
     }
+    [[$block findBTerm $port] getNet] setDoNotTouch 1
   }
+  set cells [lsort -unique $cells]
   lassign [port_location $port] x y
-  move_beside [lsort -unique $cells] $x [expr { $south_y + 2 * $row_height }]
-  utl::info FLW 952 "[llength [lsort -unique $cells]] cells placed beside $port"
+  move_beside $cells $x [expr { $south_y + 2 * $row_height }]
+  utl::info FLW 952 "[llength $cells] cells placed beside $port"
 }
 
 # STORE GATE
