@@ -71,3 +71,81 @@ equiv-$(1): tools/equiv_job.yaml scripts/ci_netlist.tcl
 endef
 
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call EQUIV_LEVEL_RULES,$(level))))
+
+# POWER CHANGE OF THE GRADE
+# The grade's RTL against release 2.0's, register by register, for each partition
+# that the change touches. gatesyn lowers both to generic gates with the same names,
+# and eqcheck takes every clock gate as the enable of what it clocks. Each SRAM macro
+# is an array model (tests/trace) whose read port loads on an enabled edge and holds
+# on any other, so a macro behind its own gate and one on the free clock are judged
+# by what they store and read. scan_en is left free. The self-test inverts the
+# enable of the SRAM gate in a copy of the grade's RTL and must end in exit 1.
+EQUIV_POWER_BUILD  ?= build/g1250/equiv
+EQUIV_POWER_LEVELS := sce_lane sce_mac
+EQUIV_POWER_LIBS   := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+	SEQ_RVT_SS_nldm_220123.lib)
+
+EQUIV_POWER_UNIT_sce_lane    := lane
+EQUIV_POWER_UNIT_sce_mac     := mac
+EQUIV_POWER_MODEL_sce_lane   := tests/trace/fakeram_256x64.sv
+EQUIV_POWER_MODEL_sce_mac    := tests/trace/fakeram7_64x256.sv
+EQUIV_POWER_WRAPPER_sce_lane := sce_sram_256x64
+EQUIV_POWER_WRAPPER_sce_mac  := sce_sram_64x256
+
+# gatesyn writes generic gates for a file that ends in .gates.v.
+# $(1) level, $(2) RTL folder, $(3) name of the lowered copy in LEVEL/in
+equiv_power_lower = EQUIV_LIBS="$(EQUIV_POWER_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) \
+	$(EQUIV_REFERENCE) tools/equiv_lower.tcl $(1) $(EQUIV_POWER_BUILD)/$(1)/in/$(3).gates.v $(EQUIV_POWER_MODEL_$(1)) \
+	$(2)/lib/*.sv $(2)/$(EQUIV_POWER_UNIT_$(1))/*.sv > $(EQUIV_POWER_BUILD)/$(1)/$(3).log 2>&1 \
+	|| { tail -20 $(EQUIV_POWER_BUILD)/$(1)/$(3).log; exit 1; }
+
+# $(1) level, $(2) candidate, $(3) job
+equiv_power_job = libraries=$$(printf "'%s'\n" $(EQUIV_POWER_LIBS) | paste -sd, - | sed 's/,/, /g'); \
+	sed -e 's/@TOP@/$(1)/' -e 's/@CANDIDATE@/$(2)/' -e 's/@JOB@/$(3)/' -e "s|@LIBRARIES@|$$libraries|" \
+	  -e 's/@WALL_S@/$(EQUIV_WALL_S)/' -e 's/@THREADS@/$(EQUIV_THREADS)/' \
+	  tools/equiv_power_job.yaml > $(EQUIV_POWER_BUILD)/$(1)/$(3).yaml
+
+# Only exit 0 is a proof, and only exit 1 a difference: 2 is no answer, 3 and 4 a
+# refused input. eqcheck runs in the real folder, as above.
+# $(1) level
+define EQUIV_POWER_RULES
+.PHONY: equiv-power-$(1)
+equiv-power-$(1): grade-rtl grade-r20-rtl tools/equiv_lower.tcl tools/equiv_power_job.yaml $(EQUIV_POWER_MODEL_$(1))
+	rm -rf $(EQUIV_POWER_BUILD)/$(1)
+	mkdir -p $(EQUIV_POWER_BUILD)/$(1)/in
+	cp -r $$(GRADE_RTL) $(EQUIV_POWER_BUILD)/$(1)/inverted
+	sed -i 's/^\( *\.enable *\)(enable)/\1(!enable)/' $(EQUIV_POWER_BUILD)/$(1)/inverted/lib/$(EQUIV_POWER_WRAPPER_$(1)).sv
+	grep -q '(!enable)' $(EQUIV_POWER_BUILD)/$(1)/inverted/lib/$(EQUIV_POWER_WRAPPER_$(1)).sv \
+	  || { echo "no clock gate enable found in $(EQUIV_POWER_WRAPPER_$(1)).sv"; exit 1; }
+	$$(call equiv_power_lower,$(1),$$(GRADE_R20_RTL),r20)
+	$$(call equiv_power_lower,$(1),$$(GRADE_RTL),r21)
+	$$(call equiv_power_lower,$(1),$(EQUIV_POWER_BUILD)/$(1)/inverted,inverted)
+	$$(call equiv_power_job,$(1),r21,check)
+	$$(call equiv_power_job,$(1),inverted,selftest)
+	@folder=$$$$(realpath $(EQUIV_POWER_BUILD)/$(1)); \
+	( cd $$$$folder && $(EQUIV_TOOL) --config selftest.yaml > selftest.out 2>&1 ); code=$$$$?; \
+	if [ $$$$code -eq 1 ]; then echo "PASS $(1) selftest: the gate's enable inverted differs, $$$$(grep -h -m1 'Found difference' $$$$folder/selftest.out | sed 's/.*difference for //')"; \
+	else grep -h 'Verdict' $$$$folder/selftest.out || tail -5 $$$$folder/selftest.out; \
+	  echo "FAIL $(1) selftest: eqcheck exit $$$$code, not 1"; exit 1; fi
+	@folder=$$$$(realpath $(EQUIV_POWER_BUILD)/$(1)); \
+	( cd $$$$folder && $(EQUIV_TOOL) --config check.yaml > check.out 2>&1 ); code=$$$$?; \
+	grep -h 'Verdict' $$$$folder/check.out || tail -20 $$$$folder/check.out; \
+	echo "$(1): eqcheck exit $$$$code against release 2.0"; test $$$$code -eq 0
+endef
+
+$(foreach level,$(EQUIV_POWER_LEVELS),$(eval $(call EQUIV_POWER_RULES,$(level))))
+
+# The top's own RTL and every library module that it places must equal release 2.0's.
+.PHONY: equiv-power-1250
+equiv-power-1250: $(addprefix equiv-power-,$(EQUIV_POWER_LEVELS))
+	@changed=$$( { (cd $(GRADE_R20_RTL) && find . -name '*.sv'); (cd $(GRADE_RTL) && find . -name '*.sv'); } | sort -u | \
+	  while read file; do cmp -s $(GRADE_R20_RTL)/$$file $(GRADE_RTL)/$$file || echo $${file#./}; done ); \
+	echo "files changed since release 2.0:" $$changed; \
+	for file in $$changed; do \
+	  case $$file in \
+	    top/*) echo "FAIL sce_top: $$file differs"; exit 1;; \
+	    lib/*) if grep -qw $$(basename $$file .sv) $(GRADE_RTL)/top/*.sv; then echo "FAIL sce_top: it places $$file"; exit 1; fi;; \
+	  esac; \
+	done; \
+	echo "PASS sce_top: its RTL and the library modules that it places equal release 2.0's"
