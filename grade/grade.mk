@@ -51,7 +51,9 @@ grade-read: layout-final eco
 # PROJECT CHECKS
 # The checks of the 1,125 MHz design on the grade's folders, limits and sign-off
 # runs: scan shift and coverage, the four-state reset check on the grade's RTL,
-# the layout targets, the summed IR drop and flat timing.
+# the layout targets, the summed IR drop and flat timing. Then the pins against
+# release 1.1, the port trace and the equivalence of the power change against
+# release 2.0.
 GRADE_CHECKS := $(GRADE_BUILD)/checks
 GRADE_CHECK_SETTINGS := CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_BUILD) \
 	CHECK_SYNTH_BUILD=$(GRADE_BUILD)/synth CHECK_SCAN_EXCLUSIONS=tests/scan/scan_exclusions_1250.txt \
@@ -67,6 +69,7 @@ checks-1250: grade-rtl
 	$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS) || failed=1; \
 	$(MAKE) --no-print-directory check-pins-1250 || { failed=1; echo "check-pins-1250 failed"; }; \
 	$(MAKE) --no-print-directory check-trace-1250 || { failed=1; echo "check-trace-1250 failed"; }; \
+	$(MAKE) --no-print-directory equiv-power-1250 || { failed=1; echo "equiv-power-1250 failed"; }; \
 	test $$failed -eq 0
 
 # BUILD AND SIGN-OFF
