@@ -221,19 +221,19 @@ The engine's power is the sum of four lanes, the array and the top's own cells, 
 from its own sign-off run on the workload at the typical corner, and must stay at or
 below 149.0 mW, the 1,125 MHz engine's envelope. The macros' fixed figures (2.45 mW
 for each lane macro, 3.34 mW for each weight bank, 45.88 mW in all) and leakage
-(2.55 mW in release 2.0) are outside any lever. We keep about 1 mW for the gates' own
-power and layout noise.
+(2.55 mW in release 2.0) are outside any lever. Each level's budget keeps about
+0.2 mW for the new gates' and buffers' own power and layout noise, 1.2 mW in all.
 
 ============ ============== ============== ============== ===================================
 Level        Release 2.0    Saving         Budget 2.1     Lever
 ============ ============== ============== ============== ===================================
-``sce_lane`` 32.34 mW       10.56 mW       21.8 mW        clock gates at the four SRAMs
-``sce_mac``  27.86 mW       3.80 mW        24.1 mW        clock gates at the two weight banks
-``sce_top``  8.98 mW        none           9.0 mW         none; spare cells added
-engine       166.21 mW      46.0 mW        120.3 mW       limit 149.0 mW
+``sce_lane`` 32.34 mW       6.29 mW        26.3 mW        clock gates at the two feature banks
+``sce_mac``  27.86 mW       3.80 mW        24.3 mW        clock gates at the two weight banks
+``sce_top``  8.98 mW        none           9.2 mW         none; spare cells added
+engine       166.21 mW      29.0 mW        138.7 mW       limit 149.0 mW
 ============ ============== ============== ============== ===================================
 
-The lane's budget is the read's 32.34 mW less the four macros' idle clock-pin power,
-3.36 mW times the share of idle cycles (54.0%, 72.9%, 87.8% and 99.3%). The budgets
-leave 28.7 mW, and the levers held in reserve (plan, section "Power recovery") about
-8 mW more.
+The lane's saving is the feature banks' idle clock-pin power, 3.36 mW times the share
+of idle cycles (87.8% and 99.3%). The key banks stay on the free clock (plan, section
+"Power recovery"). The budgets leave 10.3 mW, and the levers held in reserve about
+12 mW more.

@@ -272,3 +272,118 @@ grade's section of the plan and its budgets after the first read of release 1.1 
        since the ports are static in that mode. The note is corrected, and the grade
        keeps 10%.
      - Sign-off's sdc check of the grade top.
+
+Power recovery of the grade (release 2.1)
+-----------------------------------------
+
+The power section of the plan was reviewed twice before the RTL change landed. The
+first review worked the budgets from the requirements, the plan and the records of
+releases 1.1 and 2.0 (P rows). The second read the section as rewritten after the
+first read of release 2.0's power, with the records of that read and the grade's first
+2.1 lane layout (PR rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Gated branches at the top 15 ps late would move the mean clock arrival of the
+       top's registers, which the port delays count from, and fail ``ld_data[75]``
+       (+3.1 ps flat).
+     - serious
+     - No gate is added at the top. The pin registers' branch stays as in release
+       2.0, and flat setup and hold at the load pins are read after every top layout.
+       The flat figure also moves with the lanes' trees, since flat timing takes the
+       mean over all registers (release record).
+     - Flat timing of release 2.1 at SS and FF; the grade top's sign-off.
+   * - P-2
+     - A gate opened by reset would load ``st_data`` in the first reset cycle while a
+       beat is held, where release 2.0 holds it.
+     - serious
+     - The store gate is unchanged. The new gates have no reset term: their enable is
+       the macro's enable, the same signal in reset as before.
+     - Port trace of every pin against release 2.0 in all bench runs; the four-state
+       reset check. The case of a held beat in reset stays a listed weakness of the
+       locked testbench.
+   * - P-3
+     - The shares left the engine at 149.007 mW, and leakage was given as below 1%.
+     - low
+     - The first read aimed the cut elsewhere (P-4). Leakage is 2.55 mW (1.5%) and is
+       stated so. Each level's budget keeps 0.2 mW for the new cells.
+     - Run ``power-read-2.0``; the grade top's power goal.
+   * - P-4
+     - Data gating at the SRAMs' inputs saves about 0.05 mW a lane, since the macro
+       figures are fixed per instance.
+     - low
+     - Agreed for the address and data pins. The first read found the macros' views
+       charging the clock pin 3.36 mW each at 800 ps whatever the enable, so the
+       SRAMs' clocks are gated instead, and the inputs are left alone.
+     - Run ``power-read-2.0``; the partitions' power in release 2.1.
+   * - P-5
+     - The top's two delay stages exist to match the partitions' insertion, so fewer
+       top buffers would be undone by the balance script.
+     - low
+     - The top's tree is not trimmed. Its delay stages are derived again from the
+       partitions' new views by the same script.
+     - The top's tree figures in the power record; flat timing.
+   * - PR-1
+     - Each gate drove its macro's 25 fF clock pin directly, with 69 ps of slew at the
+       typical corner, and the review read the clock limit as 60 ps.
+     - serious
+     - Sign-off's clock check passed on that lane (run ``power-2.1-a``), so the limit
+       was not broken. A buffer of the leaf's size now follows each gate anyway,
+       because of PR-2.
+     - Sign-off's clock check of the lane and the array in every 2.1 layout.
+   * - PR-2
+     - With the gate in place of the leaf buffer, the macros' clocks arrived 33 to
+       41 ps later (225 ps against 184 ps at SS), which cut the key-bank read path to
+       the parity check from +34.6 to +24.3 ps and nearly tripled the hold buffers on
+       the macros' inputs.
+     - moderate
+     - The gate hangs one level higher and a buffer follows it, so the macro's clock
+       lands where release 2.0 had it (177.5 ps at ``u_k1``, read path +44.1 ps, in
+       run ``power-2.1-b``). The read paths are in the plan's timing list.
+     - Sign-off slack of the lane; the read paths in the power record.
+   * - PR-3
+     - The spare cell step took each SRAM wrapper, which now holds a named gate, for a
+       unit and gave it spare gates and four more flops on the chains.
+     - moderate
+     - The lane's wrappers are skipped as spare units (``UNIT_SPARE_SKIP``). The chains
+       are 2,595 and 2,594 flops again.
+     - The lane's spare report and chain list in the power record.
+   * - PR-4
+     - Neither a netlist equivalence check nor a scratchpad-only pin trace shows that
+       no register takes a different value, and the plan's list of read-port loads
+       left out the response port and the requantizer's bias and scale.
+     - moderate
+     - The port trace compares every pin, AXI and ``irq`` included, of the 2.1 RTL with
+       release 2.0's in all 13 bench runs. The RTL of both releases is compared
+       register by register with the gates as enables. The list of loads is complete.
+       Bench assertions on the load conditions were not added, since the testbench is
+       locked, and the trace is simulation, not proof, for a read after an idle cycle.
+     - ``make check-trace-1250`` and ``make equiv-power-1250`` (part of
+       ``make checks-1250``).
+   * - PR-5
+     - The array's reachable logic was given as 14.05 mW (13.76 mW by sign-off's split),
+       the budgets held none of the 1 mW kept for the new cells, and the reserve was
+       given three ways.
+     - low
+     - Figures corrected, 0.2 mW per level kept in the budgets, one figure for the
+       reserve (about 12 mW).
+     - The budgets note and the plan.
+   * - PR-6
+     - The enable timing (839 ps, about +25 ps) named no run and was far from the
+       layout's +117 ps.
+     - low
+     - The plan gives the layout's figures, from a named run.
+     - The power record.
+   * - PR-7
+     - The plan cited the power record by its file name.
+     - low
+     - Cited by title.
+     - The plan.

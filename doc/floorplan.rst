@@ -748,29 +748,56 @@ each, with inputs and D tied low through tie cells of their own. A unit of more 
 1,000 named cells is split by place into groups. Each group stands at the unit cell
 nearest the group's centre, and detailed placement legalizes it. Gates and ties are
 dont_touch. The flops are not, since the tree builder stops on a dont_touch sink, and
-they are stitched into the chains like every other flop (run ``grade-1250``).
+they are stitched into the chains like every other flop. The counts are release 2.0's
+(run ``grade-1250``); the centres below are release 2.1's (run ``power-2.1-d``), where
+each SRAM wrapper, which holds a named clock gate, is kept out of the units.
 
 ============ ====================== ========= ======= ============================
 Level        Group                  Gate sets Flops   Centre (um)
 ============ ====================== ========= ======= ============================
-``sce_lane`` probe engine, south    5         5       31.6, 73.9
-``sce_lane`` probe engine, north    5         5       35.6, 122.9
-``sce_lane`` fence                  5         5       24.7, 55.6
-``sce_lane`` gather, west           3         3       29.1, 19.5
-``sce_lane`` gather, east           4         4       58.2, 19.4
-``sce_lane`` result                 2         2       58.1, 46.3
-``sce_lane`` sequencer              2         2       41.9, 24.3
-``sce_lane`` writer                 2         2       19.5, 94.4
-``sce_mac``  array, four groups     3 to 4    3 to 4  40.6, 56.9 to 58.9, 124.3
-``sce_mac``  requantization, two    2 and 3   2 and 3 54.1, 16.8 and 34.4, 58.8
-``sce_mac``  issue                  2         2       37.8, 12.8
-``sce_mac``  weights                3         3       19.8, 38.9
+``sce_lane`` probe engine, south    5         5       30.5, 76.9
+``sce_lane`` probe engine, north    5         5       35.7, 121.3
+``sce_lane`` fence                  5         5       31.2, 52.4
+``sce_lane`` gather, west           3         3       25.6, 17.2
+``sce_lane`` gather, east           4         4       57.7, 18.6
+``sce_lane`` result                 2         2       58.7, 48.4
+``sce_lane`` sequencer              2         2       41.3, 31.6
+``sce_lane`` writer                 2         2       20.0, 85.9
+``sce_mac``  array, four groups     3 to 4    3 to 4  53.2, 30.6 to 59.9, 113.2
+``sce_mac``  requantization, two    2 and 3   2 and 3 42.5, 20.1 and 43.3, 95.7
+``sce_mac``  issue                  2         2       41.9, 16.9
+``sce_mac``  weights                3         3       21.4, 58.4
+``sce_top``  register file          2         2       4.8, 26.3
+``sce_top``  status                 2         2       153.6, 26.4
+``sce_top``  loader                 2         2       173.3, 30.7
+``sce_top``  drain                  2         2       233.1, 11.4
+``sce_top``  load port              2         2       169.9, 12.2
+``sce_top``  weight port            2         2       179.5, 29.8
+``sce_top``  lane writer            2         2       201.9, 31.2
+``sce_top``  multiply arbiter       2         2       201.6, 43.6
+``sce_top``  pool                   2         2       213.2, 21.2
+``sce_top``  crossbar requests      2         2       140.3, 40.6
+``sce_top``  crossbar responses     3         3       258.4, 34.8
 ============ ====================== ========= ======= ============================
 
 The lane has 140 spare gates, 28 spare flops and 24 ties (1.1% of its synthesized
 cells), the array 125 gates, 25 flops and 22 ties. The synthesized lane holds no
 ``u_port`` cells of its own and the array no ``u_input`` or ``u_accumulator``, so these
 get no group; a unit is found by its named cells.
+
+The top's groups (run ``power-2.1-d``) hold 115 gates, 23 flops and 23 ties, 1.4% of
+its synthesized cells. The crossbar's request and response halves lie 120 um apart in
+the strip, so each gets groups of its own. The two reset synchronizers get none, since
+their stages stay off the chains and their cells move to the pins. The load pin
+registers do not count for the load port, so that its group stands in its FIFO and its
+flops stay off the pin registers' leaves of the tree. The register file's flops take
+``axi_clk`` and join chain 11. On the top the spares are made first, and
+``top_port_place.tcl`` then runs the top's placement hook, which stitches the chains.
+
+The spare flops hang on existing leaves of the tree (11 leaves of ``clk`` with 49 to
+60 sinks and one of ``axi_clk``), none of them a leaf of the load pin registers. The
+port budgets count every register in the mean clock arrival, the spare flops too; in
+a trial layout they moved it by less than 0.01 ps.
 
 Scan chains
 ^^^^^^^^^^^
@@ -786,6 +813,6 @@ Level        Chain Flops   Polarity
 ``sce_lane`` 1     2,594   true
 ``sce_mac``  0     2,567   inverted
 ``sce_mac``  1     2,567   inverted
-``sce_top``  10    3,234   true
-``sce_top``  11    67      inverted
+``sce_top``  10    3,255   inverted
+``sce_top``  11    69      inverted
 ============ ===== ======= ================

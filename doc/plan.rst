@@ -581,7 +581,7 @@ The grade must come back within the 1,125 MHz engine's power, at most 149.0 mW f
 whole engine on the sign-off workload at the typical corner, at 800 ps, with the
 function, the cycles, the pins and every other target of the grade unchanged. Release
 2.0 takes 166.21 mW (run ``power-read-2.0``, ``make power-read`` on release 2.0's
-build, record in ``runs/power-1250.rst``).
+build, record *Power recovery of the grade*).
 
 The first read changes the plan. We had taken the macros as a fixed 2.45 or 3.34 mW per
 instance, which left 117.78 mW of logic, clock and wires to cut 17.21 mW from. Sign-off's
@@ -589,8 +589,8 @@ power adds those figures to what the macros' Liberty views state, and each view 
 its clock pin 1.345 pJ on every edge, enabled or not: 3.36 mW per macro at 800 ps, or
 60.5 mW over the 18 macros. The macro group is 23.82 mW of a lane's 32.34 mW and
 14.10 mW of the array's 27.86 mW. The logic, flops, clock buffers and wires that
-gating could reach are only 8.53 mW a lane, 14.05 mW at the array and 8.98 mW at the
-top, 57.2 mW in all, and the register banks that the plan would have gated change in
+gating could reach are only 8.53 mW a lane, 13.76 mW at the array and 8.98 mW at the
+top, 56.9 mW in all, and the register banks that the plan would have gated change in
 few cycles but hold only part of that.
 
 The macros are enabled in few cycles of the workload:
@@ -606,58 +606,87 @@ Level        Macro                                     Enabled   Clock pin power
 ``sce_mac``  weight bank 1                             0.0%      3.36 mW
 ============ ========================================= ========= ==================
 
-So the first lever is a clock gate in each SRAM wrapper, enabled by the macro's own
+So the first lever is a clock gate in the SRAM wrapper, enabled by the macro's own
 enable, which stops the macro's clock in the cycles that do not access it. The macro
 then sees an edge only in the cycles in which it reads or writes, exactly as before,
-and its read port holds its last word in the other cycles.
+and its read port holds its last word in the other cycles. The wrapper's
+``CLOCK_GATE`` parameter turns the gate on for the feature banks and the weight banks.
+
+The key banks stay on the free clock. The testbench's key-bank model checks its stored
+words for the parity run on its own clock edges, after the lane has gone idle, so with
+the key banks gated the parity run found no written word (the bench's 13th run, on
+the first 2.1 RTL) and the bench failed. The testbench is locked, so the key banks
+give up their 4.27 mW a lane.
 
 ============ ===================== ============ ===================================================
 Level        Unit                  Saving       Timing cost at 800 ps
 ============ ===================== ============ ===================================================
-``sce_lane`` key and feature banks 10.56 mW     gate enable from the probe engine at 839 ps (SS),
-                                                SLVT gate (about 40 ps setup): about +25 ps
+``sce_lane`` feature banks         6.29 mW      gate enable from the probe engine (about 60 ps
+                                                of setup); read paths from the macros
 ``sce_mac``  weight banks          3.80 mW      enable from a port register, 460 ps slack
-``sce_top``  none                  0            none; tree rebuilt over the new views
-engine                             46.0 mW      expected 120.2 mW, 28.8 mW below the target
+``sce_top``  spare cells           none         spare flops on the tree; tree rebuilt over the
+                                                new views
+engine                             29.0 mW      expected 137.3 mW, 11.7 mW below the target
 ============ ===================== ============ ===================================================
 
-- Enable setup. The gate's enable is the macro's enable, a late signal in the lane
-  (``u_f0``: 839 ps at SS, from the probe engine's wait state). The gate stands beside
-  the macro's clock pin and takes the clock from the net that feeds the nearest
-  register's leaf buffer, in place of the buffer that release 2.0 put there, so its
-  clock pin leads the registers' by one buffer (about 35 ps). The SLVT ``ICGx2`` needs
-  about 40 ps of setup, the RVT one 60. The lane's gates are SLVT, the array's RVT.
-- Insertion at the boundaries. The gates replace buffers of the same depth and the
-  registers' tree does not change, so the partitions' insertion at their clock pins
-  stays where release 2.0 had it (lane 160 ps, array 170 ps). The top's delay stages
-  are derived again from the new views by ``top_cts_post.tcl``, as for release 2.0.
+- Clock pin and slew. The gate and a buffer of the leaf's size stand beside the
+  macro's clock pin. The gate takes its clock one level above the net that feeds the
+  nearest register's leaf buffer, so gate and buffer take the place of that level's
+  buffer and of the buffer that release 2.0 put at the macro, and the macro's clock
+  arrives where it did (183 ps at SS against 184 ps, run ``power-2.1-d``). The buffer
+  drives the macro's 25 fF pin, where the gate alone gave 69 ps of slew at the typical
+  corner and a clock 41 ps later (run ``power-2.1-a``).
+- Enable setup. The gate's enable is the macro's enable, a late signal in the lane,
+  and the gate's clock pin leads the registers' by two buffers (about 50 ps). The RVT
+  ``ICGx2`` needs about 60 ps of setup at SS, the SLVT one 47. With SLVT gates the
+  lane's enables kept 81 ps or more (run ``power-2.1-b``), and with RVT gates
+  +44.4 ps at ``u_f0`` and +51.5 ps at ``u_f1`` (run ``power-2.1-d``, the layout's own
+  parasitics without sign-off's derates), so both partitions use the RVT gate. The
+  array's enables leave registers and keep over 370 ps.
+- Read paths. The macros' read data reach the probe's compare and the parity check
+  within a cycle (+34.6 ps at ``u_k1`` in release 2.0), so a later macro clock costs
+  them slack directly, and an earlier one costs hold buffers on the macros' inputs.
+  They are read at each layout with the enables.
+- Insertion at the boundaries. The registers' tree does not change, so the
+  partitions' insertion at their clock pins stays where release 2.0 had it (lane
+  160 ps, array 170 ps). The top's delay stages are derived again from the new views by
+  ``top_cts_post.tcl``, as for release 2.0.
 - Hold at FF. The enables come from registers through logic. The flow repairs hold
-  with its 8 ps margin, and sign-off's fast corner reads it.
+  with its 8 ps margin, and sign-off's fast corner reads it. At the top, detailed
+  routing took the last of that margin from two input ports (``st_ready`` -2.8 ps and
+  ``scan_in[10]`` -1.4 ps at sign-off, runs ``power-2.1-a`` and ``power-2.1-b``), so the
+  grade's top repairs hold once more on the extracted wires after detailed routing
+  (``route_hold_repair.tcl``).
 - Reset. The macros have no reset and their enable is the same signal in reset as
   before, so a macro sees the same accesses in every cycle, reset included.
 - Scan. Each gate's test enable is ``scan_en``, so every macro is clocked in shift, as
   before. The macros are not on the chains.
 - Behaviour. No register takes a different value: the only change is at the macros'
   clock pins, and no register loads a macro's read port in a cycle after an idle one
-  (the probe's ``read_data`` loads on ``issue_valid``, the result's ``pooled`` on
-  ``read_first``, the array's ``row_weights`` on ``fetch_pair``). The port trace,
-  the bench and the equivalence check show it (design review, section "Power recovery").
+  (the probe's response port loads ``u_f0``'s word on ``f0_pending``, the result's
+  ``pooled`` loads ``u_f1``'s on ``read_first``, the array's ``row_weights`` on
+  ``fetch_pair`` and the requantizer's bias and scale on ``fetch_bias`` and
+  ``fetch_scale``, each the cycle after the macro's enable). The
+  port trace of every pin against release 2.0, the bench and the equivalence check
+  show it (design review, section "Power recovery").
 
 The levers we had planned before the read (register banks, data gating, the clock tree,
 sizing) stay in reserve, since the target is met without them, and each of them adds an
 enable or a gate to paths that hold 10 to 20 ps at 800 ps.
 The first read gives their size:
 
-- Register banks with a feedback multiplexer: the gather's hit buffer (1,120 flops,
-  1.62 mW a lane, loaded in under 1% of cycles), the result's drain port (0.29 mW),
-  the probe's context addresses (0.24 mW), the top's load FIFO (0.57 mW). Gating the
-  lanes' hit buffers alone would save about 6 mW for the engine.
+- Register banks with a feedback multiplexer, about 12 mW for the engine by the
+  record's table: the gather's hit buffer (1,120 flops, 1.62 mW a lane, loaded in
+  under 1% of cycles), the result's drain port (0.29 mW), the probe's context
+  addresses (0.24 mW), the top's load FIFO (0.57 mW). The lanes' hit buffers alone
+  are about 6 mW.
 - Data gating of the response crossbar's destination registers (0.53 mW at the top).
 - The clock tree (2.4 mW a lane, 2.0 mW at the array, 2.4 mW at the top), and sizing
   and Vt (about 0.6 mW).
 
 The change is one patch, ``grade/rtl_power.patch``, applied after
-``grade/rtl_1250.patch``: the SRAM wrappers gain a test enable and a clock gate, and
-the lane and the array connect ``scan_en`` to them. The layout's part is the pair of
+``grade/rtl_1250.patch``: the SRAM wrappers gain a test enable and a clock gate behind
+their ``CLOCK_GATE`` parameter, and the lane and the array connect ``scan_en`` to them
+and set the parameter for the feature and weight banks. The layout's part is the pair of
 clock-tree hooks ``cts_detach_gates.tcl`` and ``cts_attach_gates.tcl`` in the lane's and
 the array's ``config_1250.mk``. The 1,125 MHz build reads none of these.
