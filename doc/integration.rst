@@ -49,8 +49,8 @@ Resets and test
   1, 3, 7, 9 (lanes' chain 1)       2,583     inverted
   4 (multiply array's chain 0)      2,555     inverted
   5 (multiply array's chain 1)      2,554     true
-  10 (top, ``clk``)                 3,234     true
-  11 (top, ``axi_clk``)             67        inverted
+  10 (top, ``clk``)                 3,255     inverted
+  11 (top, ``axi_clk``)             69        inverted
   ================================= ========= =====================
 
   The chain list of the changed lane is ``scan_chains.txt`` in ``build/handoff/eco/sce_lane``.
@@ -107,12 +107,28 @@ straps, and the same ports, registers and resets. What the chip sees differently
   clock in phase with ``clk``. The scratchpad channels keep 578 ps outside the block,
   the AXI ports 50% of ``axi_clk`` (800 ps), and the test ports 10% in functional
   mode. The top's insertion is 278 ps at SS, with 13 ps of skew (run ``grade-1250``).
-- Power at the sign-off workload (typical corner) is 32.3 mW for each lane, 27.9 mW
-  for the multiply array and 166.2 mW in all, against 148.96 mW for release 1.1. The
-  summed static drop is 1.82% on each rail (top 1.15% and 1.17%, lane 0.67% and
-  0.65%).
+- Power at the sign-off workload (typical corner), for the chip's supply plan. Release
+  2.1 keeps within release 1.1's envelope; its drop figures come from the release
+  record.
+
+  ============ ============ ============ ============
+  Level        Release 1.1  Release 2.0  Release 2.1
+  ============ ============ ============ ============
+  each lane    29.04 mW     32.34 mW     26.00 mW
+  array        24.73 mW     27.86 mW     23.68 mW
+  top's own    8.07 mW      8.98 mW      8.80 mW
+  engine       148.96 mW    166.21 mW    136.49 mW
+  ============ ============ ============ ============
+
+- In release 2.1 the lanes' feature banks and the array's weight banks are clocked
+  through clock gates inside the partitions. The partitions' insertion at their clock
+  pins, from their slow views, is 138 to 165 ps for the lane (141 to 166 ps in release
+  2.0) and 144 to 170 ps for the array (152 to 188 ps), so the top's tree was balanced
+  again over the new views (run ``power-2.1-d``).
 - Every flop is on a chain but the reset synchronizers' stages. The spare flops are on
-  the chains too, so the chain lengths differ from release 1.1's:
+  the chains too, so the chain lengths differ from release 1.1's. Release 2.1 adds the
+  top's own spare flops, which lengthen chains 10 and 11 (3,234 and 67 flops in
+  release 2.0) and turn chain 10's polarity:
 
   ================================= ========= =====================
   Top chains                        Flops     Polarity at the port
@@ -121,8 +137,8 @@ straps, and the same ports, registers and resets. What the chip sees differently
   1, 3, 7, 9 (lanes' chain 1)       2,594     true
   4 (multiply array's chain 0)      2,567     inverted
   5 (multiply array's chain 1)      2,567     inverted
-  10 (top, ``clk``)                 3,234     true
-  11 (top, ``axi_clk``)             67        inverted
+  10 (top, ``clk``)                 3,255     inverted
+  11 (top, ``axi_clk``)             69        inverted
   ================================= ========= =====================
 
 ``make handoff-1250`` collects the grade's views in ``build/handoff/g1250/LEVEL``: GDS,

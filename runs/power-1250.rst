@@ -35,7 +35,7 @@ The macro group holds the fixed figures (2.45 mW for each of the lane's four mac
 charge the clock pin 1.345 pJ on each edge, enabled or not, which is 3.36 mW per macro
 at 800 ps and 60.5 mW over the engine's 18 macros. The plan had taken the macro group
 as fixed, so it aimed the cut at 117.78 mW of logic, clock and wires; the read puts
-that part at 57.2 mW. The lane's split by unit and kind (mW):
+that part at 56.9 mW. The lane's split by unit and kind (mW):
 
 ============== ====== ===== ===== ======= ===== ===== =====
 Unit           SRAMs  Flops Gates Clock   Logic Hold  Total
@@ -87,3 +87,113 @@ The plan's first draft aimed at these banks. Gating all of them would save about
 for the engine, a quarter of what the macro gates save, at a cost in enable timing at
 paths that hold 10 to 20 ps. The plan takes the macro gates and keeps the banks in
 reserve.
+
+Steps
+-----
+
+Each step's power is sign-off's power check (``--only power``) and its slack
+sign-off's ``--only slack,electrical`` at SS and FF with extracted parasitics, on the
+layouts of the grade's flow at four threads. Lanes and array were laid out first; the
+top was laid out over their views.
+
+============== ============================================== ============= ============= ============= ==========
+Run            Change                                         Lane          Array         Top           Engine
+============== ============================================== ============= ============= ============= ==========
+power-read-2.0 release 2.0                                    32.34 mW,     27.86 mW,     8.98 mW,      166.21 mW
+                                                              +21.6/+8.2    +18.1/+6.9    +9.2/+6.9
+power-2.1-a    a gate in every SRAM wrapper, gate in place    21.80 mW,     23.71 mW,     9.09 mW,      119.98 mW
+               of the leaf buffer, driving the macro          +22.5/+7.4    +29.7/+8.0    +7.4/-2.8
+power-2.1-b    gate one level higher and a buffer after it;   21.72 mW,     23.68 mW,     +8.9/-1.4     
+               SRAM wrappers out of the spare units; the      +23.7/+7.4    +26.8/+6.9
+               top's spares
+power-2.1-c    the lane's gates RVT in place of SLVT          21.71 mW,                                 
+                                                              +22.9/+5.9
+power-2.1-d    key banks back on the free clock; the top's    26.00 mW,     23.68 mW,     8.80 mW,      136.49 mW
+               hold repaired again after detailed routing     +24.3/+5.9    +26.8/+6.9    +11.4/+8.9
+============== ============================================== ============= ============= ============= ==========
+
+Slack is setup at SS and hold at the worst corner, in ps.
+
+- Run ``power-2.1-a`` failed hold at the top by 2.8 ps (``st_ready`` to
+  ``u_drain.ready_seen``, FF) and its lane clocked the macros 41 ps late (225 ps
+  against 184 ps at SS at ``u_k0``), which cut the key-bank read path to the parity
+  check from +34.6 to +24.3 ps. Each gate drove its macro's 25 fF clock pin, with 69 ps
+  of slew at the typical corner; sign-off's clock check passed on that lane all the
+  same. The spare cell step took the four SRAM wrappers, which now held a named gate,
+  for units and put eight more flops on the lane's chains.
+- In run ``power-2.1-b`` the gate hangs one level above the leaf's feed and a buffer
+  of the leaf's size follows it. The macros' clock came back to 177.5 ps and the read
+  path to +44.1 ps. The enables kept 81 ps or more with SLVT gates, so run
+  ``power-2.1-c`` tried the RVT gate (+44.4 and +51.5 ps in run ``power-2.1-d``), which
+  the release keeps.
+- The locked testbench failed on the RTL of runs ``a`` to ``c``: its parity run ends
+  with "key banks hold 0 written words, expected 512". The bench's key-bank model
+  audits its stored words on its own clock edges, after the lane has gone idle, and the
+  gated key banks get no edge then. The key banks went back to the free clock (the
+  wrapper's ``CLOCK_GATE`` parameter), which gives up 4.27 mW a lane. The bench then
+  passed all 13 runs.
+- The top over the first partitions, with spares and no later repair, failed hold at
+  ``st_ready`` by 21 ps; with the later repair, setup at ``ld_valid`` failed by 0.7 ps
+  from its hold buffers (trial layouts, not kept). Over the final partitions, with
+  ``route_hold_repair.tcl`` (387 cells new or moved, 128 nets routed again), the top
+  met setup by 11.4 ps and hold by 8.9 ps.
+
+Before and after
+----------------
+
+Sign-off's split in mW, release 2.0 (run ``power-read-2.0``) against release 2.1
+(run ``power-2.1-d``):
+
+=============== =============== =============== =============== =============== =============== ===============
+Figure          Lane 2.0        Lane 2.1        Array 2.0       Array 2.1       Top 2.0         Top 2.1
+=============== =============== =============== =============== =============== =============== ===============
+total           32.34           26.00           27.86           23.68           8.98            8.80
+macro           23.82           17.52           14.10           9.98            0               0
+sequential      5.17            5.18            6.59            6.64            4.88            4.96
+clock           2.40            2.32            2.04            2.08            2.45            2.26
+combinational   0.96            0.99            5.13            4.99            1.65            1.59
+leakage         0.55            0.55            0.31            0.31            0.04            0.03
+=============== =============== =============== =============== =============== =============== ===============
+
+The engine goes from 166.21 to 136.49 mW, 12.51 mW inside the 149.0 mW limit. All of
+the saving is the gated macros' clock pins (6.30 mW a lane, 4.12 mW at the array);
+flops, logic and leakage are within 0.1 mW of release 2.0 at each level.
+
+============ ============================ ============================
+Level        Clock tree, release 2.0      Clock tree, release 2.1
+============ ============================ ============================
+``sce_lane`` 239 buffers, 6 levels        213 buffers, 7 levels
+``sce_mac``  221 buffers, 6 levels        261 buffers, 6 levels
+``sce_top``  169 buffers, 10 levels       104 buffers, 9 levels
+============ ============================ ============================
+
+Buffers are those the tree builder made, levels its deepest. The two macro buffers of
+the array and the lane's four (two behind gates) come on top. The top's registers'
+mean arrival is 264.7 ps at SS behind two delay stages (279.0 ps behind one in
+release 2.0), and only the array needed a trim buffer.
+
+============ ============================== ==============================
+Level        Cells, SLVT, release 2.0       Cells, SLVT, release 2.1
+============ ============================== ==============================
+``sce_lane`` 4.1% SLVT                      21,732 cells, 4.2% SLVT
+``sce_mac``  13.5% SLVT                     22,519 cells, 13.0% SLVT
+``sce_top``  15.1% SLVT                     16,709 cells, 7.6% SLVT
+============ ============================== ==============================
+
+Release 2.0's cell counts were not kept in its record. The top's SLVT share halved; we
+did not look into why. No sizing or Vt lever was applied beyond the flow's own
+repair, since the macro gates met the target with 12.5 mW to spare.
+
+Pictures
+--------
+
+.. image:: img/sce_top_2.1_route.png
+   :width: 600
+
+The grade's routed top in release 2.1 (run ``power-2.1-d``).
+
+.. image:: img/sce_lane_2.1_route.png
+   :width: 200
+
+The grade's routed lane in release 2.1 (run ``power-2.1-d``), with the feature banks'
+gates and buffers beside their clock pins.
