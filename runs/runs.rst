@@ -363,3 +363,58 @@ something are beside this file.
      - 0
      - 52.4%, 55.1% (floorplan)
      - ``release-2.0.rst``
+   * - power-read-2.0
+     - 1e48e64 (build), c776fdc (read)
+     - all (1,250 MHz grade)
+     - sign-off's power check of release 2.0's levels, split by unit, kind and bank
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power-1250.rst``
+   * - power-2.1-a
+     - c776fdc with the first power patch
+     - all (1,250 MHz grade)
+     - final; --only slack,electrical,power: top fails hold by 2.8 ps at ``st_ready``; key-bank audit of the testbench fails
+     - +22.5, +29.7, +7.4
+     - 0
+     - +7.4, +8.0, -2.8
+     - 0
+     - 0
+     - 52.4%, 55.1% (floorplan)
+     - ``power-1250.rst``
+   * - power-2.1-b
+     - c776fdc with the gate and buffer hooks
+     - all (1,250 MHz grade)
+     - final; --only slack,electrical,clocks,power: top fails hold by 1.4 ps at ``scan_in[10]``
+     - +23.7, +26.8, +8.9
+     - 0
+     - +7.4, +6.9, -1.4
+     - 0
+     - 0
+     - 52.4%, 55.1% (floorplan)
+     - ``power-1250.rst``
+   * - power-2.1-c
+     - as power-2.1-b, RVT gates
+     - sce_lane
+     - final; --only slack,electrical,clocks,power
+     - +22.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 52.4% (floorplan)
+     - ``power-1250.rst``
+   * - power-2.1-d
+     - aa6beda
+     - all (1,250 MHz grade)
+     - final; --only slack,electrical,clocks,power PASS at every level; flat timing PASS
+     - +24.3, +26.8, +11.4
+     - 0
+     - +5.9, +6.9, +8.9
+     - 0
+     - 0
+     - 52.5%, 55.1% (floorplan)
+     - ``power-1250.rst``

@@ -13,18 +13,18 @@ sce_lane,synth_cells,17857
 sce_lane,timed_endpoints,21802
 sce_lane,wire_length_um,143436
 sce_lane_1250,bench_cycles_per_voxel,20.66
-sce_lane_1250,cell_area_um2,3572.73
+sce_lane_1250,cell_area_um2,3584.3
 sce_lane_1250,core_area_um2,11616.5
 sce_lane_1250,die_area_um2,11802.6
 sce_lane_1250,excepted_endpoints,0
 sce_lane_1250,exceptions,2
-sce_lane_1250,hold_slack_ns,0.008183
+sce_lane_1250,hold_slack_ns,0.005915
 sce_lane_1250,period_ns,0.8
-sce_lane_1250,power_mw,32.3416
-sce_lane_1250,setup_slack_ns,0.021602
-sce_lane_1250,synth_cells,17806
-sce_lane_1250,timed_endpoints,21884
-sce_lane_1250,wire_length_um,146219
+sce_lane_1250,power_mw,26.001
+sce_lane_1250,setup_slack_ns,0.024295
+sce_lane_1250,synth_cells,18125
+sce_lane_1250,timed_endpoints,21888
+sce_lane_1250,wire_length_um,147982
 sce_lane_eco,bench_cycles_per_voxel,20.66
 sce_lane_eco,cell_area_um2,3531.83
 sce_lane_eco,core_area_um2,11616.5
@@ -52,18 +52,18 @@ sce_mac,synth_cells,18001
 sce_mac,timed_endpoints,21674
 sce_mac,wire_length_um,170931
 sce_mac_1250,bench_cycles_per_voxel,20.66
-sce_mac_1250,cell_area_um2,3793.19
+sce_mac_1250,cell_area_um2,3780.19
 sce_mac_1250,core_area_um2,11946.3
 sce_mac_1250,die_area_um2,12139.3
 sce_mac_1250,excepted_endpoints,0
 sce_mac_1250,exceptions,2
-sce_mac_1250,hold_slack_ns,0.006861
+sce_mac_1250,hold_slack_ns,0.006897
 sce_mac_1250,period_ns,0.8
-sce_mac_1250,power_mw,27.8603
-sce_mac_1250,setup_slack_ns,0.018105
-sce_mac_1250,synth_cells,18490
-sce_mac_1250,timed_endpoints,21724
-sce_mac_1250,wire_length_um,173029
+sce_mac_1250,power_mw,23.682
+sce_mac_1250,setup_slack_ns,0.026815
+sce_mac_1250,synth_cells,18489
+sce_mac_1250,timed_endpoints,21728
+sce_mac_1250,wire_length_um,176189
 sce_top,bench_cycles_per_voxel,20.66
 sce_top,cell_area_um2,2483.85
 sce_top,core_area_um2,22078.6
@@ -79,19 +79,19 @@ sce_top,synth_cells,11148
 sce_top,timed_endpoints,16250
 sce_top,wire_length_um,405468
 sce_top_1250,bench_cycles_per_voxel,20.66
-sce_top_1250,cell_area_um2,2429.1
+sce_top_1250,cell_area_um2,2466.56
 sce_top_1250,core_area_um2,22078.6
 sce_top_1250,die_area_um2,92250.9
 sce_top_1250,excepted_endpoints,608
 sce_top_1250,exceptions,8
-sce_top_1250,hold_slack_ns,0.006909
+sce_top_1250,hold_slack_ns,0.008923
 sce_top_1250,max_delays_ns,5.4
 sce_top_1250,period_ns,0.8
-sce_top_1250,power_mw,166.207
-sce_top_1250,setup_slack_ns,0.009174
+sce_top_1250,power_mw,136.491
+sce_top_1250,setup_slack_ns,0.011448
 sce_top_1250,synth_cells,11113
-sce_top_1250,timed_endpoints,16252
-sce_top_1250,wire_length_um,385990
+sce_top_1250,timed_endpoints,16298
+sce_top_1250,wire_length_um,380692
 sce_top_eco,bench_cycles_per_voxel,20.66
 sce_top_eco,cell_area_um2,2483.85
 sce_top_eco,core_area_um2,22078.6
