@@ -296,11 +296,14 @@ first read of release 2.0's power, with the records of that read and the grade's
        top's registers, which the port delays count from, and fail ``ld_data[75]``
        (+3.1 ps flat).
      - serious
-     - No gate is added at the top. The pin registers' branch stays as in release
-       2.0, and flat setup and hold at the load pins are read after every top layout.
-       The flat figure also moves with the lanes' trees, since flat timing takes the
-       mean over all registers (release record).
-     - Flat timing of release 2.1 at SS and FF; the grade top's sign-off.
+     - No gate is added at the top, and its tree is built by the same scripts as in
+       release 2.0; its spare flops stay off the load pin registers' leaves. Flat
+       timing is read on the final top layout. The flat figure also moves with the
+       lanes' trees, since flat timing takes the mean over all registers (release
+       record). The two earlier top layouts failed the top's own hold check and were
+       not read flat.
+     - Flat timing of release 2.1 at SS and FF (setup +11.1 ps, hold +6.9 ps worst);
+       the grade top's sign-off.
    * - P-2
      - A gate opened by reset would load ``st_data`` in the first reset cycle while a
        beat is held, where release 2.0 holds it.

@@ -418,3 +418,25 @@ something are beside this file.
      - 0
      - 52.5%, 55.1% (floorplan)
      - ``power-1250.rst``
+   * - record-2.1
+     - c8607be (figures committed as e7fee49)
+     - all (1,250 MHz grade)
+     - whole sign-off with --record at eight threads, PASS at every level
+     - +24.3, +26.8, +11.4
+     - 0
+     - +5.9, +6.9, +8.9
+     - 0
+     - 0
+     - 52.5%, 55.1% (floorplan)
+     - ``release-2.1.rst``
+   * - release-2.1
+     - e7fee49
+     - all (1,250 MHz grade)
+     - make signoff-1250 with the release bars from a clean clone, PASS at every level, power 136.49 mW; checks-1250 PASS; release 1.1's build equal
+     - +24.3, +26.8, +11.4
+     - 0
+     - +5.9, +6.9, +8.9
+     - 0
+     - 0
+     - 52.5%, 55.1% (floorplan)
+     - ``release-2.1.rst``
