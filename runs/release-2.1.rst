@@ -95,15 +95,13 @@ Project checks
    PASS port trace selftest: parity: the pins differ from cycle 34502 on
    PASS port trace: the grade's pins equal release 2.0's in every cycle of 13 runs
    PASS port trace: the grade's pins equal the change's in every cycle of 13 runs
-   PASS sce_lane selftest: the gate's enable inverted differs, PO: u_f0.u_macro.rd_out[0]$_DFFE_PP_:data (index 0)
-   PASS sce_mac selftest: the gate's enable inverted differs, PO: u_weights.g_bank[1].u_bank.u_macro.rd_out[0]$_DFFE_PP_:data (index 0)
+   PASS sce_lane selftest: the gate's enable inverted differs (the first differing point trimmed)
+   PASS sce_mac selftest: the gate's enable inverted differs (the first differing point trimmed)
    PASS sce_top: its RTL and the library modules that it places equal release 2.0's
-   sce_lane: eqcheck exit 0 against release 2.0
-   sce_mac: eqcheck exit 0 against release 2.0
 
-The equivalence check's verdicts read "EQUIVALENT (exit 0): the Lean checker accepted
-the certificate of mode strict, register by register, assuming clock_gates:
-as_enables".
+The equivalence check of the lane and of the array against release 2.0 then ended
+equivalent, register by register with the clock gates taken as enables (exit 0 at
+both).
 
 The 1,125 MHz line at the release commit
 ----------------------------------------
