@@ -5,6 +5,7 @@ value. Usage: power_read.py LEVEL RUN_FOLDER NETLIST PERIOD_NS, or
 power_read.py --engine LANE_REPORT ARRAY_REPORT TOP_REPORT for the engine's
 sum of four lanes, the array and the top's own cells"""
 import collections
+import json
 import csv
 import re
 import sys
@@ -91,7 +92,7 @@ def read_netlist(path):
 
 
 def engine(lane, array, top):
-    figures = [__import__("json").load(open(path))["figures"]["power_mw"] for path in (lane, array, top)]
+    figures = [json.load(open(path))["figures"]["power_mw"] for path in (lane, array, top)]
     total = 4 * figures[0] + figures[1] + figures[2]
     print(f"engine {total:.2f} mW: four lanes 4 x {figures[0]:.2f}, array {figures[1]:.2f}, top's own cells {figures[2]:.2f}")
 
@@ -103,7 +104,7 @@ def main():
     level, run, netlist, period_ns = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
     cycles_per_second = 1e9 / period_ns
     rows = list(csv.DictReader(open(f"{run}/power/instances.tsv"), delimiter="\t"))
-    report = __import__("json").load(open(f"{run}/report.json"))
+    report = json.load(open(f"{run}/report.json"))
     figures = report["figures"]
     activity = {}
     for line in open(f"{run}/activity/activity.tcl"):
