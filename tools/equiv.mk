@@ -79,7 +79,11 @@ $(foreach level,$(EQUIV_LEVELS),$(eval $(call EQUIV_LEVEL_RULES,$(level))))
 # is an array model (tests/trace) whose read port loads on an enabled edge and holds
 # on any other, so a macro behind its own gate and one on the free clock are judged
 # by what they store and read. scan_en is left free. The self-test inverts the
-# enable of the SRAM gate in a copy of the grade's RTL and must end in exit 1.
+# enable of the SRAM gate in a copy of the grade's RTL and must end in exit 1, with
+# its first difference in an array model. Both jobs search with moved, because every
+# register keeps its name here. With all, a difference sends eqcheck after another
+# pairing of every register, array bits included, for most of the self-test's budget.
+# A pass says the same under either.
 EQUIV_POWER_BUILD  ?= build/g1250/equiv
 EQUIV_POWER_LEVELS := sce_lane sce_mac
 EQUIV_POWER_LIBS   := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
@@ -125,9 +129,11 @@ equiv-power-$(1): grade-rtl grade-r20-rtl tools/equiv_lower.tcl tools/equiv_powe
 	$$(call equiv_power_job,$(1),inverted,selftest)
 	@folder=$$$$(realpath $(EQUIV_POWER_BUILD)/$(1)); \
 	( cd $$$$folder && $(EQUIV_TOOL) --config selftest.yaml > selftest.out 2>&1 ); code=$$$$?; \
-	if [ $$$$code -eq 1 ]; then echo "PASS $(1) selftest: the gate's enable inverted differs, $$$$(grep -h -m1 'Found difference' $$$$folder/selftest.out | sed 's/.*difference for //')"; \
+	if [ $$$$code -eq 1 ] && grep -q 'Found difference for PO: .*u_macro\.' $$$$folder/selftest.out; then \
+	  echo "PASS $(1) selftest: the gate's enable inverted differs, $$$$(grep -h -m1 'Found difference' $$$$folder/selftest.out | sed 's/.*difference for //')"; \
 	else grep -h 'Verdict' $$$$folder/selftest.out || tail -5 $$$$folder/selftest.out; \
-	  echo "FAIL $(1) selftest: eqcheck exit $$$$code, not 1"; exit 1; fi
+	  grep -h -m1 'Found difference' $$$$folder/selftest.out; \
+	  echo "FAIL $(1) selftest: eqcheck exit $$$$code, not 1 with a difference in an array model"; exit 1; fi
 	@folder=$$$$(realpath $(EQUIV_POWER_BUILD)/$(1)); \
 	( cd $$$$folder && $(EQUIV_TOOL) --config check.yaml > check.out 2>&1 ); code=$$$$?; \
 	grep -h 'Verdict' $$$$folder/check.out || tail -20 $$$$folder/check.out; \
