@@ -53,7 +53,7 @@ grade-read: layout-final eco
 # runs: scan shift and coverage, the four-state reset check on the grade's RTL,
 # the layout targets, the summed IR drop and flat timing. Then the pins against
 # release 1.1, the port trace and the equivalence of the power change against
-# release 2.0.
+# release 2.0, and the test enable of every SRAM gate.
 GRADE_CHECKS := $(GRADE_BUILD)/checks
 GRADE_CHECK_SETTINGS := CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_BUILD) \
 	CHECK_SYNTH_BUILD=$(GRADE_BUILD)/synth CHECK_SCAN_EXCLUSIONS=tests/scan/scan_exclusions_1250.txt \
@@ -70,6 +70,7 @@ checks-1250: grade-rtl
 	$(MAKE) --no-print-directory check-pins-1250 || { failed=1; echo "check-pins-1250 failed"; }; \
 	$(MAKE) --no-print-directory check-trace-1250 || { failed=1; echo "check-trace-1250 failed"; }; \
 	$(MAKE) --no-print-directory equiv-power-1250 || { failed=1; echo "equiv-power-1250 failed"; }; \
+	$(MAKE) --no-print-directory check-test-enable-1250 || { failed=1; echo "check-test-enable-1250 failed"; }; \
 	test $$failed -eq 0
 
 # BUILD AND SIGN-OFF
@@ -198,3 +199,4 @@ check-trace-1250: grade-rtl grade-r20-rtl eco-rtl eco-tb
 	  || { echo "FAIL port trace against the change"; failed=1; }; \
 	test $$failed -eq 0
 include grade/power.mk
+include grade/test_enable.mk
