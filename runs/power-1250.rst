@@ -175,14 +175,107 @@ release 2.0), and only the array needed a trim buffer.
 ============ ============================== ==============================
 Level        Cells, SLVT, release 2.0       Cells, SLVT, release 2.1
 ============ ============================== ==============================
-``sce_lane`` 4.1% SLVT                      21,732 cells, 4.2% SLVT
-``sce_mac``  13.5% SLVT                     22,519 cells, 13.0% SLVT
-``sce_top``  15.1% SLVT                     16,709 cells, 7.6% SLVT
+``sce_lane`` 21,379 cells, 4.1% SLVT        21,732 cells, 4.2% SLVT
+``sce_mac``  22,431 cells, 13.5% SLVT       22,519 cells, 13.0% SLVT
+``sce_top``  16,709 cells, 15.1% SLVT       16,709 cells, 7.6% SLVT
 ============ ============================== ==============================
 
-Release 2.0's cell counts were not kept in its record. The top's SLVT share halved; we
-did not look into why. No sizing or Vt lever was applied beyond the flow's own
-repair, since the macro gates met the target with 12.5 mW to spare.
+The counts are those of the layout-target check in each release run. The top's SLVT
+share halved, which the next section takes up. No sizing or Vt lever was applied
+beyond the flow's own repair, since the macro gates met the target with 12.5 mW to
+spare.
+
+SLVT share of the top (run ``slvt-read``)
+-----------------------------------------
+
+The SLVT shares above count cells. The layout-target check takes the placed kit cells
+less taps, fillers and decaps, and counts those whose master ends in ``_SL``.
+Sign-off's report gives no Vt figure. Weighted by each master's LEF area over the same
+cells, whose sum is sign-off's ``cell_area_um2`` in both releases, the top's share
+goes from 10.3% to 5.2%.
+
+We read the two final tops once. One is release 2.0's grade rebuilt from ``1e48e64``,
+whose top gives the release run's 2,519 SLVT cells of 16,709, chains of 3,234 and 67
+flops and +9.2/+6.9 ps. The other is the top of run ``release-2.1``. Each cell was
+sorted by its master, by the name that the flow gave it and by the worst setup path
+through its outputs. OpenSTA found that path at SS in the functional mode, on the
+netlist and SS parasitics that sign-off extracted from each top, with the partitions'
+slow views (worst slack +9.4 and +11.5 ps in this read, +9.2 and +11.4 ps at
+sign-off).
+
+============================================ ====== ====== ======
+Top                                          2.0    2.1    Change
+============================================ ====== ====== ======
+LVT cells                                    4,576  5,423  +847
+RVT cells                                    9,614  10,022 +408
+SLVT cells                                   2,519  1,264  -1,255
+SLVT share of cells                          15.1%  7.6%
+SLVT share of cell area                      10.3%  5.2%
+*SLVT cells by name*
+synthesized cells                            1,253  537    -716
+repair buffers (``rebuffer*``)               936    403    -533
+clock tree buffers                           173    107    -66
+port buffers                                 60     15     -45
+slew buffers (``load_slew*``)                58     49     -9
+hold buffers                                 1      0      -1
+rebuilt logic (``remap*``)                   38     153    +115
+*SLVT cells by worst setup path*
+lane 0 ``rsp_out_valid`` into the crossbar   668    91     -577
+other paths out of the lanes and array       679    503    -176
+paths into the lanes and array               628    303    -325
+clock tree and the store gate                174    108    -66
+to ``st_data``, ``st_valid``, ``ld_ready``   97     43     -54
+from ``ld_data``, ``ld_valid``, ``st_ready`` 18     19     +1
+other register paths and ports               255    197    -58
+============================================ ====== ====== ======
+
+Both tops hold 16,709 cells, so the whole change is in the SLVT count. The equal
+totals are a coincidence. Release 2.1's top had 16,395 cells after global routing,
+and its hold repair after detailed routing added 314 RVT buffers. The synthesized
+netlists are equal byte for byte, and the constraints and the flow's repair commands
+are the same, so the difference comes from the layout's repair steps.
+
+- The change is mostly in the synthesized logic and the repair's buffers. Of the
+  10,851 synthesized cells that both tops hold, 832 left SLVT (605 to LVT, 227 to RVT)
+  and 230 joined it. A further 125 SLVT gates of release 2.0 are not in release 2.1's
+  netlist, whose repair rebuilt 236 cones of logic against 27. By type, AO and OA
+  gates went from 926 to 340 SLVT cells, inverters from 959 to 484 and buffers from
+  504 to 291. Hold buffers are RVT in both tops and release 2.1's spares are LVT. The
+  clock tree's buffers are SLVT by the flow's setting, so they change only with the
+  tree's size.
+- 1,078 of the 1,255 cells are on paths into or out of the lanes and array, and 788
+  of those start or end in the crossbar. The largest group is lane 0's
+  ``rsp_out_valid`` into ``u_xbar.u_response.out_data``, through its select buffers
+  and the AO332, AO222 and AO21 gates of the response multiplexer. The worst of these
+  paths (to bit 71) is SLVT from the lane pin to the register in release 2.0 and
+  meets by 100.1 ps. In release 2.1 the worst (to bit 140) ends in an LVT select
+  buffer and LVT multiplexer gates and meets by 105.1 ps. The scratchpad port's paths
+  account for 53 of the cells.
+- Most SLVT cells sit on paths with room in the final layouts. Of those on a data
+  path, 2,098 of 2,345 in release 2.0 and 906 of 1,156 in release 2.1 have 100 ps or
+  more of setup slack at SS.
+- Counted after each stage, both tops hold 445 SLVT cells after synthesis, then 116
+  and 63 after the floorplan's repair, 411 and 493 after placement, 1,344 and 764
+  after the clock tree and its repair, and 2,519 and 1,267 after the repair at global
+  routing. Release 2.1's hold repair after detailed routing took three cells off
+  SLVT. The repair at global routing started from -73.8 ps at ``u_lane3/wr_data[10]``
+  (21 ends) in release 2.0 and inserted 909 buffers, and from -17.2 ps at
+  ``u_lane0/wr_data[57]`` (15 ends) in release 2.1 and inserted 16.
+
+So the share halved because release 2.0's repair, after the clock tree and at global
+routing, put about 1,100 more cells in SLVT on the paths between the lanes and the
+top's units, most of them in the crossbar. Release 2.1's repair met the same paths
+with far fewer SLVT cells. In this read the worst path out of the lanes and array
+meets by +91.6 ps in release 2.1 against +77.0 ps, and the worst path into them by
++47.7 ps against +66.8 ps. The top's leakage in the table above went from 0.04 to
+0.03 mW.
+
+We did not find which input made the two repairs diverge. The partitions' new views,
+the top's spares and the ``st_ready`` net kept whole all change what placement and
+repair see, and the clock tree came out smaller. No layout was rerun with one of them
+alone. The read covers setup at SS in the functional mode only, not hold, FF or the
+shift mode, and the lanes and the array were not read. The counts were made by hand
+from the DEFs and netlists of each stage, not by a make target.
 
 Pictures
 --------
