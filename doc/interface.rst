@@ -208,10 +208,11 @@ writes. Every access gets an OKAY response.
 ========= ======== ====== ======== ===========================================================
 Address   Name     Bits   Access   Function
 ========= ======== ====== ======== ===========================================================
-0x00      ID       31:0   RO       0x5CE0_0100
+0x00      ID       31:0   RO       engine code and revision, 0x5CE0_0100 (0x5CE0_0101 in release 2.2)
 0x04      CTRL     0      RW       ENABLE: the load channel reads new block headers
 \                  1      RW       IRQ_DONE: ``irq`` follows STATUS.DONE
 \                  2      RW       IRQ_ERROR: ``irq`` follows the four error bits
+\                  3      RW       PARITY_STOP: the load channel stops while PARITY is set (release 2.2)
 0x08      STATUS   0      RO       BUSY: a block is being read, or a tile is being computed or sent
 \                  1      RO       CORE_RESET: the core is in reset
 \                  8      W1C      DONE: an end beat has been sent
@@ -222,14 +223,67 @@ Address   Name     Bits   Access   Function
 0x0C      TILES    15:0   RO       tiles ended since the core reset
 ========= ======== ====== ======== ===========================================================
 
+ID holds the engine code 0x5CE0 in bits 31:16 and the revision of the register map in
+bits 15:0, major in 15:8 and minor in 7:0. Revision 1.0 (0x5CE0_0100) is that of
+releases 1.1, 2.0 and 2.1. Revision 1.1 (0x5CE0_0101) is that of release 2.2 of the
+1,250 MHz grade, the only one with PARITY_STOP and the clear rule below. Elsewhere CTRL
+bit 3 reads 0 and ignores writes. The revision counts changes of the register map, not
+releases.
+
 CTRL is written with byte lane 0 (``s_axi_wstrb[0]``), and STATUS bits 15:8 are
 cleared by writing 1 with byte lane 1. ``irq`` is high while (IRQ_DONE and DONE) or
-(IRQ_ERROR and any of OVERFLOW, ORDER, HEADER, PARITY) holds. An event and a clear of
-the same STATUS bit in one cycle leave the bit set. PARITY is set when a key-bank read
+(IRQ_ERROR and any of OVERFLOW, ORDER, HEADER, PARITY) holds. PARITY is set when a key-bank read
 of any lane fails its parity check (see the plan, Late change: key-bank parity). It
 stays set until it is cleared by writing 1, or until a core reset, and an AXI reset
 leaves it as it is. In the frozen design, which has no parity check, PARITY is never
 set.
+
+The clear of a STATUS write is held for one ``axi_clk`` cycle, so the core domain sees
+it at two ``clk`` edges: the first rising ``clk`` edge after the ``axi_clk`` edge that
+accepts the write, and the next one. In release 2.2 the clear acts once, at the first
+of the two edges, and an event of the same bit at either edge leaves the bit set. An
+event at the second edge sets the bit again one ``clk`` cycle after the clear, so the
+bit reads 0 in that one cycle, and ``irq``, which samples the bits at ``axi_clk``
+edges, can fall for one ``axi_clk`` cycle. Successive STATUS writes clear once each
+(the register file accepts a write at most every second ``axi_clk`` edge). DONE's event,
+and TILES's count, come at the first ``clk`` edge after the edge at which the end beat
+moves.
+
+Erratum of the 1,125 MHz line and of releases 2.0 and 2.1 of the grade: these clear at
+both edges. An event seen at the first edge sets the bit and the second edge clears it
+again, so the event is lost. An event at the second edge is kept. This holds for all
+five bits. Software can find a lost DONE, because TILES counts the end of every tile,
+and a lost OVERFLOW or ORDER in the tile's end beat, but a lost HEADER or PARITY cannot
+be found. Software that must not lose these clears a bit only while its event cannot
+come: PARITY and HEADER while the load channel is idle with ENABLE at 0, and DONE,
+OVERFLOW and ORDER while no tile is in progress.
+
+Parity stop
+~~~~~~~~~~~
+
+While PARITY_STOP and STATUS.PARITY are both 1, the load channel behaves exactly as
+with ENABLE at 0. ENABLE itself keeps its value and reads back as written, and ``irq``
+is not changed by the stop. Every ``axi_clk`` edge is also a ``clk`` edge. The stop
+begins at the ``clk`` edge at which the second of the two bits becomes 1: the edge at
+which STATUS.PARITY becomes 1, or the ``axi_clk`` edge that accepts the CTRL write for
+PARITY_STOP. It ends at the edge at which either bit becomes 0: the first edge of a
+STATUS clear of PARITY, or the ``axi_clk`` edge that accepts the CTRL write. There are
+four ways out: a STATUS write that clears PARITY, a CTRL write that clears PARITY_STOP,
+a core reset, which clears PARITY, and a control reset, which clears CTRL and with it
+ENABLE.
+
+ENABLE and the stop reach the load channel with the same latency. ``ld_ready`` for a
+header is a register computed from the enable of the cycle before, so a header offered in
+the first ``clk`` cycle after the edge at which the stop begins, or ENABLE falls, can
+still move, and ``ld_ready`` can offer a header again from the first ``clk`` edge after
+the edge at which the stop ends.
+
+A block starts when the engine takes its header, which needs the enable, and a tile's
+header also waits for the previous tile's end beat. A header that has moved but whose
+block has not started waits through the stop, does not set BUSY, and its block starts
+once the load channel is enabled again. Its data beats do not move before that. A block
+that has started is read to its end, and a tile in progress is computed and sent with its
+end beat.
 
 The register file accepts one write and one read at a time. The write address and data
 may arrive in either order or together, and the write is accepted when both are present.
@@ -260,12 +314,13 @@ While the core is in reset:
   completes with OKAY: a CTRL write takes effect, and a STATUS clear changes nothing,
   since the core's status is being cleared. Reads are answered, and STATUS.CORE_RESET
   reads 1.
-- STATUS bits 0 and 8 to 12 and TILES are cleared. CTRL keeps its value.
+- STATUS bits 0 and 8 to 12 and TILES are cleared. CTRL keeps its value. Clearing
+  PARITY ends a parity stop.
 
 While the control domain is in reset:
 
 - every AXI ready and valid output and ``irq`` is low.
-- CTRL is cleared, so ENABLE is 0. The core finishes the block in progress, a tile
+- CTRL is cleared, so ENABLE and PARITY_STOP are 0. The core finishes the block in progress, a tile
   with its results and end beat, and then reads no new header until ENABLE is set again.
 - STATUS bits and TILES, which live in the core domain, keep their values.
 
@@ -277,7 +332,8 @@ The 1,250 MHz grade
 -------------------
 
 The grade has the same ports, streams, registers and resets, and every pin behaves the
-same cycle for cycle, with ``clk`` at 800 ps and ``axi_clk`` at 1,600 ps. Inside the
+same cycle for cycle, with ``clk`` at 800 ps and ``axi_clk`` at 1,600 ps. Release 2.2
+differs only in ID, CTRL bit 3 and the clear rule, as given under Registers. Inside the
 top, ``st_ready`` drives one gate, which enables the store register's clock and its
 other uses, and the handshake registers stand beside their pins. A pin trace of all
 13 runs of the locked testbench on the grade's RTL equals the 1,125 MHz RTL's with the

@@ -690,3 +690,88 @@ their ``CLOCK_GATE`` parameter, and the lane and the array connect ``scan_en`` t
 and set the parameter for the feature and weight banks. The layout's part is the pair of
 clock-tree hooks ``cts_detach_gates.tcl`` and ``cts_attach_gates.tcl`` in the lane's and
 the array's ``config_1250.mk``. The 1,125 MHz build reads none of these.
+
+Release 2.2: a metal-only change of the grade's top
+---------------------------------------------------
+
+Release 2.1's base layers are fixed for the chip: its cells, their places and the fill
+stay, and only the top's metal may change. Release 2.2 mends the lost STATUS event and
+adds the parity stop in the grade's top with the spare cells that release 2.1 placed by
+unit (*Bojnurd-SCE interface*, sections Registers and Parity stop). The lanes and the
+array are release 2.1's, rebuilt equal.
+
+The RTL change is one more patch, ``grade/rtl_eco22.patch``, on the register file, the
+status unit and the top's wiring:
+
+=========================== ========= =============================================================
+Register or signal          Clock     Next state or function
+=========================== ========= =============================================================
+``ctrl[3]``                 axi_clk   0 in reset, else ``write_data[3]`` on a CTRL write with byte
+                                      lane 0, else held
+``w_data[3]``               axi_clk   ``s_axi_wdata[3]`` when the write data is taken, else held
+``clear_seen``              clk       0 in reset, else some clear bit is 1 and ``clear_seen`` is 0
+clear of each sticky bit    clk       the clear bit and not ``clear_seen``
+enable of the load channel  clk       ``ctrl[0]`` and not (``ctrl[3]`` and PARITY)
+read data bit 3             axi_clk   adds ``ctrl[3]`` when CTRL is addressed
+read data bit 0             axi_clk   adds 1 when ID is addressed
+=========================== ========= =============================================================
+
+``w_data[3]`` is new as well. Release 2.1 ignores ``s_axi_wdata[3]``, so synthesis
+removed the register that holds bit 3 of a write whose data arrives before its
+address, and ``ctrl[3]`` needs it. The change thus takes three spare flops: the
+register file's group has the only two on ``axi_clk`` (``ctrl[3]`` and ``w_data[3]``),
+and ``clear_seen`` takes one of the status group's. ``ctrl[0]`` keeps its own loads,
+its hold feedback and its read-back, and only the branch of ``ctrl_enable`` that leaves
+the register file for the load port and the loader is cut over to the new gate.
+
+Spare budget
+^^^^^^^^^^^^
+
+Every group holds two each of XOR2, NAND2, NOR2, INV and AO22 (x1, LVT) and two
+SDFHx1 flops, and the response crossbar's group three of each, 115 gates and 23 flops
+in all. A spare flop gives only QN, so each new register is stored true and its
+complement is what the netlist offers. The register file's group at the left edge is
+the only one near the AXI pins, and its ten gates serve the register file's own logic.
+The status group stands at the tile counter, while four of the five sticky bits stand
+beside the register file's read multiplexer, 90 to 120 um away. The clear, the stop and
+the read-back of CTRL bit 3 take the status group's gates and those of the next groups.
+
+=================================== =============================================== ===================
+Function                            Cells                                           Groups
+=================================== =============================================== ===================
+``s_axi_wdata[3]`` input            INV                                             u_csr
+``w_data[3]``                       flop, AO22, INV                                 u_csr
+write data bit 3, held or direct    AO22, NOR                                       u_csr
+``ctrl[3]``                         flop, NOR, 2 NAND, XOR                          u_csr
+read data bit 0 (ID)                XOR                                             u_csr
+read data bit 3 (CTRL)              AO22, INV                                       u_status, u_request
+load channel enable                 AO22                                            u_request
+``clear_seen``                      flop, 4 NAND, 2 NOR, INV, 2 INV as hold delay   u_status, u_request
+clear of each sticky bit            5 AO22                                          u_request, u_load_port, u_loader
+=================================== =============================================== ===================
+
+That is 3 flops and 27 gates of the 23 flops and 115 gates on the top. The enable is one
+AO22, as (``ctrl[0]`` and not ``ctrl[3]``) or (``ctrl[0]`` and not PARITY), so that
+PARITY passes one gate on its way to the loader. The record of the change names each
+cell used, its group, place, register and polarity.
+
+Layout rules
+^^^^^^^^^^^^
+
+- The change is a scripted stage on release 2.1's routed top, rebuilt from its commit
+  and compared with release 2.1's build. It finds every object by query.
+- No cell is added, removed, resized or moved, and the fill stays. The spares' inputs
+  leave their tie cells, which stay.
+- ``ctrl_enable`` is cut above the first buffer of its branch to the load port and the
+  loader. That branch begins with two hold buffers for ``ctrl[0]``'s path from
+  ``axi_clk``, and the cell after them takes the new gate's output too, since PARITY's
+  path from ``clk`` cannot afford them. Each clear net is cut at its sticky bit's gate,
+  and the read-back of CTRL bit 3 enters the repeaters that carry TILES bit 3 to the
+  read multiplexer.
+- Only the changed nets are routed. Every other wire is fixed for the router, so that
+  no neighbour or clock trunk moves. A net whose pins change loses its wire and is
+  routed anew, so the mask list holds every layer that such a net used. The record lists
+  the layers on which wires changed.
+- Every changed path is timed as new through the partitions' views and flat, at SS and
+  FF in both modes. A hold or slew miss is mended with spares (an inverter pair as
+  delay) or with the routes, never with a new cell.
