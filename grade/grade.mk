@@ -200,3 +200,4 @@ check-trace-1250: grade-rtl grade-r20-rtl eco-rtl eco-tb
 	test $$failed -eq 0
 include grade/power.mk
 include grade/test_enable.mk
+include grade/eco22.mk
