@@ -390,3 +390,111 @@ first read of release 2.0's power, with the records of that read and the grade's
      - low
      - Cited by title.
      - The plan.
+
+Release 2.2: a metal-only change of the grade's top
+---------------------------------------------------
+
+The plan's section for release 2.2 was reviewed before the specification was written
+(R22 rows). The rewritten interface specification and the plan's section were then
+reviewed once more by a reader who had only the requirements, the plan and the
+interface specification, and who worked each case cycle by cycle (V22 rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22-1
+     - A gate driving the whole ``ctrl_enable`` net takes over ENABLE's hold feedback
+       and read-back, so a stop loses ENABLE for good.
+     - serious
+     - The net is cut above the first buffer of its branch to the load port and the
+       loader; ``ctrl[0]`` keeps its own loads. The record names the cut.
+     - Runs ``stop_status`` and ``stop_ctrl`` (CTRL read during a stop, each way out);
+       sign-off's equivalence of ``sce_top_1250_eco``.
+   * - R22-2
+     - An event at the first edge of a STATUS clear is set and cleared again, in every
+       release so far.
+     - serious
+     - ``clear_seen``: a clear acts once, at the first of its two edges. The 1,125 MHz
+       line keeps the fault as a listed erratum.
+     - Runs ``clear_done`` and ``clear_parity``, which fail on release 2.1's RTL
+       (``make bench-r22-on-r21``) and pass on 2.2's.
+   * - R22-3
+     - A header offered in the first cycle of the stop can still be taken.
+     - low
+     - The specification gives the stop's latency in ``clk`` cycles, as for ENABLE.
+     - Run ``stop_ctrl`` offers the header in that cycle.
+   * - R22-4
+     - The path from ``sticky[4]`` is new and had no timing argument.
+     - low
+     - Every changed path is timed as new. The enable is one AO22 at the nearest
+       group, and the branch's hold buffers are bypassed for it.
+     - Sign-off slack of ``sce_top_1250_eco``, flat timing in ``make checks-1250``, and
+       the record's table of changed paths.
+   * - R22-5
+     - An ID read differs from release 2.1 in bit 0, and a spare flop's name cannot be
+       paired with ``ctrl[3]`` by name.
+     - low
+     - ID bit 0 is the expected difference; the record gives each spare's register
+       and polarity, and every new register is stored true.
+     - ``make check-trace-r22``; sign-off's equivalence pairs the three spare flops.
+   * - V22-1
+     - The text did not say when a block starts, so a tile whose header moved before
+       the stop could be read as running through it.
+     - serious
+     - A block starts when the engine begins to read it, which needs the enable. A
+       header that moved earlier waits, does not set BUSY, and its data does not move.
+     - Run ``stop_status`` (a failing probe mid-tile with the next header taken).
+   * - V22-2
+     - ``ld_ready`` after the stop ends was said to rise one cycle early.
+     - moderate
+     - ``ld_ready`` offers a header again from the first ``clk`` edge after the edge
+       at which the stop ends.
+     - Runs ``stop_status`` and ``stop_ctrl`` check the edge for each way out.
+   * - V22-3
+     - An event at the second edge of a clear leaves the bit 0 for one cycle, so the
+       stop pauses and ``irq`` can fall for one ``axi_clk`` cycle.
+     - moderate
+     - The specification states the one-cycle gap and its effects.
+     - Run ``clear_done`` checks ``irq`` for exactly one ``axi_clk`` cycle.
+   * - V22-4
+     - The edge at which the stop begins after a failing read was not defined.
+     - moderate
+     - The stop begins at the edge at which PARITY becomes 1, the third ``clk`` edge
+       after the failing key-bank read.
+     - Run ``clear_parity`` measures the latency in each run.
+   * - V22-5
+     - The grade section still said every pin behaves as before, and the plan named
+       no way to verify release 2.2.
+     - moderate
+     - The grade section names ID, CTRL bit 3 and the clear rule. The plan has a
+       verification list.
+     - The specification and the plan.
+   * - V22-6
+     - The ID fields read as release numbers would make release 2.2 revision 1.1, the
+       name of the 1,125 MHz release.
+     - low
+     - The fields are the revision of the register map, not of a release.
+     - The register test reads 0x5CE0_0101.
+   * - V22-7
+     - Two STATUS writes at consecutive ``axi_clk`` edges cannot happen.
+     - low
+     - Successive writes clear once each; a write is accepted at most every second
+       ``axi_clk`` edge.
+     - Run ``clear_done`` clears twice as close as the register file takes writes.
+   * - V22-8
+     - The spare budget did not add up and gave no mix per group.
+     - moderate
+     - The budget table gives 3 flops and 27 gates and the mix of every group.
+     - The record lists each cell used against a query of the placed spares.
+   * - V22-9
+     - The erratum covered only DONE and PARITY, while OVERFLOW, ORDER and HEADER can
+       be lost too.
+     - low
+     - The erratum covers all five bits and where each can be recovered.
+     - The specification and the integration notes.

@@ -265,8 +265,9 @@ While PARITY_STOP and STATUS.PARITY are both 1, the load channel behaves exactly
 with ENABLE at 0. ENABLE itself keeps its value and reads back as written, and ``irq``
 is not changed by the stop. Every ``axi_clk`` edge is also a ``clk`` edge. The stop
 begins at the ``clk`` edge at which the second of the two bits becomes 1: the edge at
-which STATUS.PARITY becomes 1, or the ``axi_clk`` edge that accepts the CTRL write for
-PARITY_STOP. It ends at the edge at which either bit becomes 0: the first edge of a
+which STATUS.PARITY becomes 1, which is the third ``clk`` edge after the edge at which
+a lane reads the failing key-bank word, or the ``axi_clk`` edge that accepts the CTRL
+write for PARITY_STOP. It ends at the edge at which either bit becomes 0: the first edge of a
 STATUS clear of PARITY, or the ``axi_clk`` edge that accepts the CTRL write. There are
 four ways out: a STATUS write that clears PARITY, a CTRL write that clears PARITY_STOP,
 a core reset, which clears PARITY, and a control reset, which clears CTRL and with it
@@ -278,12 +279,12 @@ the first ``clk`` cycle after the edge at which the stop begins, or ENABLE falls
 still move, and ``ld_ready`` can offer a header again from the first ``clk`` edge after
 the edge at which the stop ends.
 
-A block starts when the engine takes its header, which needs the enable, and a tile's
-header also waits for the previous tile's end beat. A header that has moved but whose
-block has not started waits through the stop, does not set BUSY, and its block starts
-once the load channel is enabled again. Its data beats do not move before that. A block
-that has started is read to its end, and a tile in progress is computed and sent with its
-end beat.
+A block starts when the engine begins to read it, after its header has moved, which
+needs the enable, and a tile also waits for the previous tile's end beat. A header may
+move before its block starts (see Load channel) and then waits inside. It waits through
+the stop, does not set BUSY, and its block starts once the load channel is enabled
+again, so its data beats do not move before that. A block that has started is read to
+its end, and a tile in progress is computed and sent with its end beat.
 
 The register file accepts one write and one read at a time. The write address and data
 may arrive in either order or together, and the write is accepted when both are present.

@@ -775,3 +775,20 @@ Layout rules
 - Every changed path is timed as new through the partitions' views and flat, at SS and
   FF in both modes. A hold or slew miss is mended with spares (an inverter pair as
   delay) or with the routes, never with a new cell.
+
+Verification
+^^^^^^^^^^^^
+
+- The bench is the parity change's with one more patch, ``grade/eco22_tb.patch``. It
+  changes the register test where the specification changes (CTRL's four bits and ID)
+  and adds six runs: an event at each edge of a clear for DONE and for PARITY, and the
+  parity stop with its four ways out and a reset of each domain in mid-stop. The two
+  clear runs must fail on release 2.1's RTL (``make bench-r22-on-r21``).
+- The pin trace compares release 2.2's RTL with release 2.1's in every cycle of the 13
+  locked runs (``make check-trace-r22``). ID bit 0 may differ, and so may a cycle where
+  an event meets a clear, which the trace names.
+- Sign-off's ``sce_top_1250_eco`` judges the changed top under the grade top's locked
+  limits: the frozen check against release 2.1's final top, the equivalence with a
+  synthesis of the changed RTL, the bench above, timing, power and IR.
+- ``make checks-1250`` runs the project's checks on release 2.2, and ``make
+  eco22-record`` compares the changed DEF with its start.

@@ -12,7 +12,7 @@ grade-r22-rtl: $(GRADE_R22_RTL)/.patched
 $(GRADE_R22_RTL)/.patched: $(GRADE_R22_PATCHES) $(ECO_RTL_FILES)
 	$(call patched_rtl,$(GRADE_R22),$(GRADE_R22_PATCHES))
 
-
+include grade/eco22_bench.mk
 
 # THE CHANGE IN METAL
 # In a layout folder of its own: release 2.1's final top as the start, with
@@ -30,8 +30,10 @@ eco22_flow = LAYOUT_BUILD=$(GRADE_ECO22) LAYOUT_CONFIG_sce_top=flow/sce_top/conf
 	LAYOUT_SDC_sce_top=constraints/sce_top_1250_func.sdc LAYOUT_NETLIST_sce_top=$(GRADE_BUILD)/synth/sce_top/synth.v
 
 # The new nets are routed on M2 to M4, the lowest layers that cross the die
-# both ways; their pins are on M1
-GRADE_ECO22_LAYERS := M2-M4
+# both ways (their pins are on M1), and the two of PARITY's path to the loader
+# on M2 to M7
+GRADE_ECO22_LAYERS      := M2-M4
+GRADE_ECO22_FAST_LAYERS := M2-M7
 
 # $(1) stage, $(2) inputs whose content counts, $(3) settings
 define ECO22_STAGE
@@ -58,6 +60,7 @@ eco22_recipe_start = { rm -rf $(GRADE_ECO22) && mkdir -p $(GRADE_ECO22_TOP)/logs
 
 eco22_recipe_metal = { ECO22_START=$(abspath $(GRADE_ECO22_TOP))/eco22_start.odb \
 	ECO22_SDC=$(abspath $(GRADE_ECO22_TOP))/eco22_start.sdc ECO22_LAYERS=$(GRADE_ECO22_LAYERS) \
+	ECO22_FAST_LAYERS=$(GRADE_ECO22_FAST_LAYERS) \
 	$(MAKE) --no-print-directory grade-eco22-run $(eco22_flow) ECO22_RUN_SCRIPT=$(GRADE_ECO22_SCRIPT) ECO22_RUN_LOG=eco22_metal \
 	  > /dev/null || { tail -30 $(GRADE_ECO22_TOP)/logs/eco22_metal.log; exit 1; }; \
 	grep -h 'FLW-22' $(GRADE_ECO22_TOP)/logs/eco22_metal.log; true; }
@@ -70,7 +73,7 @@ eco22_recipe_abstract = { $(MAKE) --no-print-directory grade-eco22-abstract $(ec
 	  > $(GRADE_ECO22_TOP)/logs/eco22_abstract.log 2>&1 || { tail -30 $(GRADE_ECO22_TOP)/logs/eco22_abstract.log; exit 1; }; }
 
 $(eval $(call ECO22_STAGE,start,$(GRADE_ECO22_START)/stages/final.done $(GRADE_BUILD)/sce_lane/stages/abstract.done $(GRADE_BUILD)/sce_mac/stages/abstract.done))
-$(eval $(call ECO22_STAGE,metal,$(GRADE_ECO22_STAGES)/start.done $(GRADE_ECO22_SCRIPT) flow/sce_top/config.mk flow/sce_top/config_1250.mk,$(GRADE_ECO22_LAYERS)))
+$(eval $(call ECO22_STAGE,metal,$(GRADE_ECO22_STAGES)/start.done $(GRADE_ECO22_SCRIPT) flow/sce_top/config.mk flow/sce_top/config_1250.mk,$(GRADE_ECO22_LAYERS) $(GRADE_ECO22_FAST_LAYERS)))
 $(eval $(call ECO22_STAGE,final,$(GRADE_ECO22_STAGES)/metal.done))
 $(eval $(call ECO22_STAGE,abstract,$(GRADE_ECO22_STAGES)/final.done flow/scripts/write_abstract.tcl))
 
@@ -103,3 +106,19 @@ grade-r22-synth: grade-r22-rtl
 	for level in sce_lane sce_mac; do \
 	  mkdir -p $(GRADE_R22_SYNTH)/$$level && cp $(GRADE_BUILD)/synth/$$level/synth.v $(GRADE_R22_SYNTH)/$$level/ || exit 1; \
 	done
+
+# RECORD OF THE CHANGE
+# The changed top's DEF against release 2.1's: no cell or pin added, moved or
+# changed, and each changed net with its wire by layer, which gives the mask
+# list. The self-test moves one cell of the start and must fail.
+.PHONY: eco22-record
+eco22-record:
+	@python3 scripts/eco22_record.py $(GRADE_ECO22_START)/6_final.def $(GRADE_ECO22_TOP)/6_final.def \
+	  > $(GRADE_ECO22_TOP)/reports/eco22_record.txt || { tail -5 $(GRADE_ECO22_TOP)/reports/eco22_record.txt; exit 1; }
+	@awk '/^COMPONENTS/ {inside = 1} inside && /PLACED \( [0-9]+ / && !done {sub(/PLACED \( [0-9]+ /, "PLACED ( 0 "); done = 1} {print}' \
+	  $(GRADE_ECO22_TOP)/6_final.def > $(GRADE_R22)/moved_cell.def
+	@if python3 scripts/eco22_record.py $(GRADE_ECO22_START)/6_final.def $(GRADE_R22)/moved_cell.def \
+	  > $(GRADE_R22)/record_selftest.txt 2>&1; then echo "FAIL record selftest: a moved cell was not found"; exit 1; \
+	else grep -q '^components .* 1 changed' $(GRADE_R22)/record_selftest.txt \
+	  && echo "PASS record selftest: a moved cell fails" || { cat $(GRADE_R22)/record_selftest.txt; exit 1; }; fi
+	@sed -n '1,3p;/^mask list/p' $(GRADE_ECO22_TOP)/reports/eco22_record.txt

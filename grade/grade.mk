@@ -49,40 +49,47 @@ grade-read: layout-final eco
 	$(call GRADE_READ_LEVEL,sce_top,top)
 
 # PROJECT CHECKS
-# The checks of the 1,125 MHz design on the grade's folders, limits and sign-off
-# runs: scan shift and coverage, the four-state reset check on the grade's RTL,
-# the layout targets, the summed IR drop and flat timing. Then the pins against
-# release 1.1, the port trace and the equivalence of the power change against
-# release 2.0, and the test enable of every SRAM gate.
+# The checks of the 1,125 MHz design on release 2.2: release 2.1's partitions
+# and the changed top, with their limits and sign-off runs. Scan shift and
+# coverage, the four-state reset check on release 2.2's RTL, the layout
+# targets, the summed IR drop and flat timing. Then the pins against release
+# 1.1, the port trace of release 2.1 against 2.0 and of 2.2 against 2.1, the
+# equivalence of the power change against release 2.0, the test enable of every
+# SRAM gate and the record of the change in metal.
 GRADE_CHECKS := $(GRADE_BUILD)/checks
 GRADE_CHECK_SETTINGS := CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_BUILD) \
-	CHECK_SYNTH_BUILD=$(GRADE_BUILD)/synth CHECK_SCAN_EXCLUSIONS=tests/scan/scan_exclusions_1250.txt \
+	CHECK_SYNTH_BUILD=$(GRADE_R22_SYNTH) CHECK_SCAN_EXCLUSIONS=tests/scan/scan_exclusions_1250.txt \
 	CHECK_RESET_LIST=$(GRADE_CHECKS)/reset_tb.f CHECK_FLAT_SETTINGS=FLAT_SDC_func=constraints/sce_top_1250_func.sdc \
-	$(foreach level,sce_lane sce_mac sce_top,CHECK_LIMITS_$(level)=signoff/$(level)_1250.limits.toml \
-	  CHECK_SIGNOFF_$(level)=build/signoff/$(level)_1250)
+	$(foreach level,sce_lane sce_mac sce_top,CHECK_LIMITS_$(level)=signoff/$(level)_1250.limits.toml) \
+	CHECK_SIGNOFF_sce_lane=build/signoff/sce_lane_1250 CHECK_SIGNOFF_sce_mac=build/signoff/sce_mac_1250 \
+	CHECK_SIGNOFF_sce_top=build/signoff/sce_top_1250_eco CHECK_DEF_sce_top=$(GRADE_ECO22_TOP)/6_final.def \
+	CHECK_SCAN_LIST_sce_top=$(GRADE_BUILD)/sce_top/reports/scan_chains.txt
 
 .PHONY: checks-1250
-checks-1250: grade-rtl
+checks-1250: grade-rtl grade-r22-rtl
 	@mkdir -p $(GRADE_CHECKS)
-	@sed -e 's#^-y rtl/#-y $(GRADE_RTL)/#' tests/scan/reset_tb.f > $(GRADE_CHECKS)/reset_tb.f
+	@sed -e 's#^-y rtl/#-y $(GRADE_R22_RTL)/#' tests/scan/reset_tb.f > $(GRADE_CHECKS)/reset_tb.f
 	@failed=0; \
 	$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS) || failed=1; \
 	$(MAKE) --no-print-directory check-pins-1250 || { failed=1; echo "check-pins-1250 failed"; }; \
 	$(MAKE) --no-print-directory check-trace-1250 || { failed=1; echo "check-trace-1250 failed"; }; \
 	$(MAKE) --no-print-directory equiv-power-1250 || { failed=1; echo "equiv-power-1250 failed"; }; \
 	$(MAKE) --no-print-directory check-test-enable-1250 || { failed=1; echo "check-test-enable-1250 failed"; }; \
+	$(MAKE) --no-print-directory check-trace-r22 || { failed=1; echo "check-trace-r22 failed"; }; \
+	$(MAKE) --no-print-directory eco22-record || { failed=1; echo "eco22-record failed"; }; \
 	test $$failed -eq 0
 
 # BUILD AND SIGN-OFF
-# Every level of the grade from RTL to GDS and its views, then the whole sign-off
-# of each configuration, one run at a time, and the project's checks.
-GRADE_CONFIGS := sce_lane_1250 sce_mac_1250 sce_top_1250
+# Every level of the grade from RTL to GDS and its views, then release 2.2's
+# change of the top in metal, the whole sign-off of each configuration, one run
+# at a time, and the project's checks on release 2.2.
+GRADE_CONFIGS := sce_lane_1250 sce_mac_1250 sce_top_1250 sce_top_1250_eco
 
 .PHONY: grade-layout signoff-1250 handoff-1250
 grade-layout: grade-rtl
 	$(MAKE) --no-print-directory GRADE=1250 synth layout-final
 
-signoff-1250: grade-layout handoff-1250 eco-tb
+signoff-1250: grade-layout grade-eco22 grade-r22-synth grade-r22-tb handoff-1250 eco-tb
 	@failed=0; \
 	for config in $(GRADE_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
@@ -91,18 +98,25 @@ signoff-1250: grade-layout handoff-1250 eco-tb
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# Per level: GDS, netlist, parasitics, abstract LEF, Liberty at each corner, the
-# constraints of both modes and the scan chain list
-handoff-1250: grade-layout
+# Per level of release 2.2: GDS, netlist, parasitics, abstract LEF, Liberty at
+# each corner, the constraints of both modes and the scan chain list. The
+# partitions are release 2.1's; the top is the change's, whose chains are
+# release 2.1's, with its database, DEF and record beside it.
+handoff-1250: grade-layout grade-eco22 eco22-record
 	@for level in sce_lane sce_mac sce_top; do \
+	  folder=$$(if [ $$level = sce_top ]; then echo $(GRADE_ECO22_TOP); else echo $(GRADE_BUILD)/$$level; fi); \
 	  mkdir -p $(HANDOFF)/g1250/$$level; \
-	  cp $(GRADE_BUILD)/$$level/6_final.gds $(GRADE_BUILD)/$$level/6_final.v $(GRADE_BUILD)/$$level/6_final.spef \
-	    $(GRADE_BUILD)/$$level/abstract/$$level.lef $(GRADE_BUILD)/$$level/abstract/$${level}_slow.lib \
-	    $(GRADE_BUILD)/$$level/abstract/$${level}_typical.lib $(GRADE_BUILD)/$$level/abstract/$${level}_fast.lib \
+	  cp $$folder/6_final.gds $$folder/6_final.v $$folder/6_final.spef \
+	    $$folder/abstract/$$level.lef $$folder/abstract/$${level}_slow.lib \
+	    $$folder/abstract/$${level}_typical.lib $$folder/abstract/$${level}_fast.lib \
 	    $(GRADE_BUILD)/$$level/reports/scan_chains.txt constraints/$${level}_1250_func.sdc \
 	    constraints/$${level}_shift.sdc $(HANDOFF)/g1250/$$level/ || exit 1; \
 	  echo "g1250/$$level: $$(ls $(HANDOFF)/g1250/$$level | tr '\n' ' ')"; \
 	done
+	@mkdir -p $(HANDOFF)/g1250/sce_top/change
+	@cp $(GRADE_ECO22_TOP)/6_final.odb $(GRADE_ECO22_TOP)/6_final.def $(GRADE_ECO22_TOP)/reports/eco22_changes.rpt \
+	  $(GRADE_ECO22_TOP)/reports/eco22_record.txt $(HANDOFF)/g1250/sce_top/change/
+	@echo "g1250/sce_top/change: $$(ls $(HANDOFF)/g1250/sce_top/change | tr '\n' ' ')"
 
 # PINS AND OUTLINES
 # The grade's abstracts and top against release 1.1's: every pin on the same
@@ -127,6 +141,7 @@ check-pins-1250: layout-final eco
 	  python3 scripts/compare_pins.py --macro $$level --lef $$reference $(GRADE_BUILD)/$$level/abstract/$$level.lef || failed=1; \
 	done; \
 	python3 scripts/compare_pins.py --def $(GRADE_PIN_REFERENCE_sce_top) $(GRADE_BUILD)/sce_top/6_final.def || failed=1; \
+	python3 scripts/compare_pins.py --def $(GRADE_PIN_REFERENCE_sce_top) $(GRADE_ECO22_TOP)/6_final.def || failed=1; \
 	test $$failed -eq 0
 
 # BENCH

@@ -287,12 +287,27 @@ proc cut_pin { inst pin net role } {
 
 global_route -start_incremental
 
+# A register with an enable holds through its own output on A2 and A3, its
+# enable's complement on A1, and loads B1 where B2 is 1
+proc expect_own_output { register gate } {
+  set own 0
+  foreach pair [polarity_nets [net_at $register QN]] {
+    if { [lindex $pair 0] == [net_at $gate A2] && [lindex $pair 1] == 1 } {
+      set own 1
+    }
+  }
+  if { !$own } {
+    utl::error FLW 2214 "[plain [$gate getName]] does not hold [plain [$register getName]] on A2"
+  }
+}
+
 # REGISTER FILE
 # Nets of the start, each checked against the gate that it feeds
 set ctrl0 [inst_named {u_csr.ctrl[0]$_DFFE_PP_}]
 set ctrl_mux [gate_behind [net_at $ctrl0 D]]
 expect_master $ctrl_mux AO32*
 expect_same [net_at $ctrl_mux A2] [net_at $ctrl_mux A3] "ctrl\[0\] hold term"
+expect_own_output $ctrl0 $ctrl_mux
 set ctrl_load [net_at $ctrl_mux B2]
 set ctrl_hold [net_at $ctrl_mux A1]
 set load_gate [driver_of $ctrl_load]
@@ -308,8 +323,9 @@ set w_data2 [inst_named {u_csr.w_data[2]$_DFFE_PP_}]
 set w_mux [gate_behind [net_at $w_data2 D]]
 expect_master $w_mux AO32*
 expect_same [net_at $w_mux A2] [net_at $w_mux A3] "w_data\[2\] hold term"
+expect_own_output $w_data2 $w_mux
 set w_fire [net_at $w_mux B2]
-set w_fire_n [net_at $w_mux A2]
+set w_fire_n [net_at $w_mux A1]
 
 set wdata3_port [$block findBTerm {s_axi_wdata[3]}]
 set wdata3 [$wdata3_port getNet]
@@ -489,7 +505,40 @@ if { [llength $branches] != 1 || [lindex $branches 0 1] != 1 } {
   utl::error FLW 2207 "ctrl_enable has [llength $branches] branches that leave the register file, not one of ctrl\[0\]'s polarity"
 }
 set branch_inst [lindex $branches 0 0]
-set ctrl0_p [nearest_polarity [net_at $ctrl0 QN] 1 [group_centre u_request]]
+
+# ctrl[0] for the new gate comes from above the branch, which the gate drives
+set below [dict create]
+set queue [list [net_at $branch_inst Y]]
+while { [llength $queue] } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  dict set below [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst]) } {
+      lappend queue [net_at $inst Y]
+    }
+  }
+}
+set ctrl0_p NULL
+set best_distance 0
+lassign [group_centre u_request] target_x target_y
+foreach pair [polarity_nets [net_at $ctrl0 QN]] {
+  lassign $pair net polarity
+  set driver [driver_of $net]
+  if { $polarity != 1 || [dict exists $below [$net getName]] || $driver == "NULL" } {
+    continue
+  }
+  lassign [centre $driver] x y
+  set distance [expr { abs($x - $target_x) + abs($y - $target_y) }]
+  if { $ctrl0_p == "NULL" || $distance < $best_distance } {
+    set ctrl0_p $net
+    set best_distance $distance
+  }
+}
+if { $ctrl0_p == "NULL" } {
+  utl::error FLW 2213 "no net of ctrl\[0\] above the branch"
+}
 
 # One AO22 gives ctrl[0] and not (ctrl[3] and PARITY), as (ctrl[0] and not
 # ctrl[3]) or (ctrl[0] and not PARITY), so PARITY passes one gate on its way
@@ -564,6 +613,10 @@ foreach net [$block getNets] {
 }
 set new_nets [lmap name [dict keys $changed] { expr { [string match eco_* $name] ? [$block findNet $name] : [continue] } }]
 set_net_routing -layers $::env(ECO22_LAYERS) [lmap net $new_nets { $net getName }]
+
+# PARITY's way to the loader is the changed path with the least slack, so
+# its two nets take the upper layers, whose resistance is about half
+set_net_routing -layers $::env(ECO22_FAST_LAYERS) [list [$parity_n getName] [$enable getName]]
 puts $report "nets changed: $routed"
 foreach name [lsort [dict keys $changed]] {
   puts $report "net   $name"
