@@ -88,13 +88,7 @@
       "+test=wall",
       "+test=sequence",
       "+test=errors",
-      "+test=parity +cases=build/eco/tests/cases +sram_fill=7",
-      "+test=clear_done +cases=build/g1250/r22/tests/cases +sram_fill=7",
-      "+test=clear_parity +cases=build/g1250/r22/tests/cases +sram_fill=7",
-      "+test=stop_status +cases=build/g1250/r22/tests/cases +sram_fill=7",
-      "+test=stop_ctrl +cases=build/g1250/r22/tests/cases +sram_fill=7",
-      "+test=stop_core_reset +cases=build/g1250/r22/tests/cases +sram_fill=7",
-      "+test=stop_axi_reset +cases=build/g1250/r22/tests/cases +sram_fill=7"
+      "+test=release22 +cases=build/g1250/r22/tests/cases +sram_fill=7"
     ]
   },
   "spec": "doc/interface.rst",

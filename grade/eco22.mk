@@ -13,6 +13,7 @@ $(GRADE_R22_RTL)/.patched: $(GRADE_R22_PATCHES) $(ECO_RTL_FILES)
 	$(call patched_rtl,$(GRADE_R22),$(GRADE_R22_PATCHES))
 
 include grade/eco22_bench.mk
+include grade/eco22_trace.mk
 
 # THE CHANGE IN METAL
 # In a layout folder of its own: release 2.1's final top as the start, with
@@ -122,3 +123,35 @@ eco22-record:
 	else grep -q '^components .* 1 changed' $(GRADE_R22)/record_selftest.txt \
 	  && echo "PASS record selftest: a moved cell fails" || { cat $(GRADE_R22)/record_selftest.txt; exit 1; }; fi
 	@sed -n '1,3p;/^mask list/p' $(GRADE_ECO22_TOP)/reports/eco22_record.txt
+
+# PICTURE AND PATHS OF THE CHANGE
+# The changed nets alone over the cells, and the worst slack of each path class
+# that the change makes or alters, release 2.1 against 2.2, from their sign-off
+# runs' netlists and parasitics at SS (setup) and FF (hold)
+GRADE_ECO22_IMAGE_AREA := 0 0 185 48
+
+.PHONY: eco22-image eco22-paths
+eco22-image: eco22-record
+	python3 scripts/eco22_record.py --changed-def $(GRADE_R22)/changed.def $(GRADE_ECO22_START)/6_final.def \
+	  $(GRADE_ECO22_TOP)/6_final.def > /dev/null
+	ECO22_CHANGED_DEF=$(abspath $(GRADE_R22))/changed.def ECO22_IMAGE=$(abspath $(GRADE_R22))/sce_top_2.2_change.png \
+	ECO22_IMAGE_AREA="$(GRADE_ECO22_IMAGE_AREA)" \
+	$(MAKE) --no-print-directory grade-eco22-view $(eco22_flow) ECO22_RUN_SCRIPT=flow/scripts/eco22_image.tcl ECO22_RUN_LOG=eco22_image
+
+.PHONY: grade-eco22-view
+grade-eco22-view:
+	$(call layout_view,sce_top,$(ECO22_RUN_SCRIPT),$(ECO22_RUN_LOG))
+
+GRADE_R22_PATHS := $(GRADE_R22)/paths
+eco22_paths_run = PATHS_NETLIST=$(2)/layout/final.v PATHS_SPEF=$(2)/parasitics/$(3).spef \
+	PATHS_SDC=constraints/sce_top_1250_func.sdc PATHS_CORNER=$(3) \
+	PATHS_LIBS="$(foreach block,sce_lane sce_mac,$(GRADE_BUILD)/$(block)/abstract/$(block)_$(if $(filter SS,$(3)),slow,fast).lib)" \
+	PATHS_CLASSES=tests/eco22_path_classes.txt PATHS_OUT=$(GRADE_R22_PATHS)/$(1)_$(3).tsv \
+	$(STA_TOOL) -threads $(SIGNOFF_THREADS) -no_splash -exit scripts/eco22_paths.tcl > $(GRADE_R22_PATHS)/$(1)_$(3).log 2>&1 \
+	|| { tail -3 $(GRADE_R22_PATHS)/$(1)_$(3).log; exit 1; }
+
+eco22-paths:
+	@mkdir -p $(GRADE_R22_PATHS)
+	@$(foreach corner,SS FF,$(call eco22_paths_run,r21,build/signoff/sce_top_1250,$(corner)) && \
+	  $(call eco22_paths_run,r22,build/signoff/sce_top_1250_eco,$(corner)) && ) true
+	@python3 scripts/eco22_paths_table.py $(GRADE_R22_PATHS) | tee $(GRADE_R22_PATHS)/table.txt

@@ -19,6 +19,7 @@ $(GRADE_R22_TB)/.patched: $(GRADE_R22_TB_PATCH) $(ECO_TB)/.patched
 	cp $(ECO_CASES)/generate.py $(ECO_CASES)/generate_parity.py $(GRADE_R22_CASES)/
 	patch -p1 -d $(GRADE_R22) --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $(GRADE_R22_TB_PATCH) \
 	  || { rm -rf $(GRADE_R22_TB); echo "$(GRADE_R22_TB_PATCH) does not apply to the parity change's bench in $(ECO_TB)"; exit 1; }
+	python3 $(GRADE_R22_CASES)/generate_parity.py $(GRADE_R22_CASES)
 	python3 $(GRADE_R22_CASES)/generate_stop.py $(GRADE_R22_CASES)
 	touch $@
 
@@ -82,3 +83,36 @@ bench-r22-on-r21: $(GRADE_R22_BENCH_R21)/obj/Vsce_tb
 	done; \
 	echo "$$(( $(words $(GRADE_R22_CLEAR_RUNS)) - failed )) of $(words $(GRADE_R22_CLEAR_RUNS)) clear runs fail on release 2.1 as expected"; \
 	test $$failed -eq 0
+
+# SIGN-OFF'S CHAIN
+# Sign-off runs the bench at most twelve times, without the checks bound into
+# the lanes, so one run chains the parity run with the six above. It must pass
+# on release 2.2's RTL and fail on release 2.1's.
+BENCH_ARGS_release22 := +test=release22 +cases=$(GRADE_R22_CASES) +sram_fill=7
+GRADE_R22_CHAIN      := $(GRADE_R22)/chain
+
+# $(1) RTL folder, $(2) bench folder
+define r22_chain_build
+	mkdir -p $(2)
+	sed -e 's#^-y rtl/#-y $(1)/#' -e 's#^tb/#$(GRADE_R22_TB)/#' -e '/_checks\.sv$$/d' $(GRADE_R22_TB)/sce_tb.f > $(2)/sce_tb.f
+	echo +incdir+$(GRADE_R22_TB) >> $(2)/sce_tb.f
+	$(call bench_compile,sce_tb,$(2)/sce_tb.f,$(2))
+endef
+
+$(GRADE_R22_CHAIN)/r22/obj/Vsce_tb: $(GRADE_R22_TB)/.patched $(GRADE_R22_RTL)/.patched
+	$(call r22_chain_build,$(GRADE_R22_RTL),$(GRADE_R22_CHAIN)/r22)
+
+$(GRADE_R22_CHAIN)/r21/obj/Vsce_tb: $(GRADE_R22_TB)/.patched $(GRADE_RTL)/.patched
+	$(call r22_chain_build,$(GRADE_RTL),$(GRADE_R22_CHAIN)/r21)
+
+.PHONY: bench-r22-chain
+bench-r22-chain: $(GRADE_R22_CHAIN)/r22/obj/Vsce_tb $(GRADE_R22_CHAIN)/r21/obj/Vsce_tb
+	@$(GRADE_R22_CHAIN)/r22/obj/Vsce_tb +verilator+quiet +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS_release22) \
+	  > $(GRADE_R22_CHAIN)/r22.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(GRADE_R22_CHAIN)/r22.log | tail -1)" = "BENCH PASS" ]; then echo "PASS chain on release 2.2"; \
+	else grep -m3 'BENCH FAIL' $(GRADE_R22_CHAIN)/r22.log; echo "FAIL chain on release 2.2"; exit 1; fi
+	@$(GRADE_R22_CHAIN)/r21/obj/Vsce_tb +verilator+quiet +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS_release22) \
+	  > $(GRADE_R22_CHAIN)/r21.log 2>&1; \
+	if grep -q 'at the first clk edge' $(GRADE_R22_CHAIN)/r21.log; then \
+	  echo "PASS chain selftest: fails on release 2.1, $$(grep -m1 'at the first clk edge' $(GRADE_R22_CHAIN)/r21.log)"; \
+	else tail -3 $(GRADE_R22_CHAIN)/r21.log; echo "FAIL chain selftest: no event at a clear's first edge was seen lost on release 2.1"; exit 1; fi

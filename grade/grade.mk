@@ -55,7 +55,7 @@ grade-read: layout-final eco
 # targets, the summed IR drop and flat timing. Then the pins against release
 # 1.1, the port trace of release 2.1 against 2.0 and of 2.2 against 2.1, the
 # equivalence of the power change against release 2.0, the test enable of every
-# SRAM gate and the record of the change in metal.
+# SRAM gate, the record of the change in metal and release 2.2's bench runs.
 GRADE_CHECKS := $(GRADE_BUILD)/checks
 GRADE_CHECK_SETTINGS := CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_BUILD) \
 	CHECK_SYNTH_BUILD=$(GRADE_R22_SYNTH) CHECK_SCAN_EXCLUSIONS=tests/scan/scan_exclusions_1250.txt \
@@ -76,6 +76,9 @@ checks-1250: grade-rtl grade-r22-rtl
 	$(MAKE) --no-print-directory equiv-power-1250 || { failed=1; echo "equiv-power-1250 failed"; }; \
 	$(MAKE) --no-print-directory check-test-enable-1250 || { failed=1; echo "check-test-enable-1250 failed"; }; \
 	$(MAKE) --no-print-directory check-trace-r22 || { failed=1; echo "check-trace-r22 failed"; }; \
+	$(MAKE) --no-print-directory bench-r22 || { failed=1; echo "bench-r22 failed"; }; \
+	$(MAKE) --no-print-directory bench-r22-on-r21 || { failed=1; echo "bench-r22-on-r21 failed"; }; \
+	$(MAKE) --no-print-directory bench-r22-chain || { failed=1; echo "bench-r22-chain failed"; }; \
 	$(MAKE) --no-print-directory eco22-record || { failed=1; echo "eco22-record failed"; }; \
 	test $$failed -eq 0
 

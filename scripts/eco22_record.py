@@ -84,10 +84,27 @@ def parse_net(chunk):
     return pins, collections.Counter(shapes)
 
 
+def write_changed(path, out, names):
+    """The changed DEF with only the changed nets, for a picture of the change."""
+    text = open(path).read()
+    head, rest = text.split("\nNETS ", 1)
+    body, tail = rest.split("\nEND NETS", 1)
+    kept = [chunk for chunk in re.split(r"^\s*- ", body.split("\n", 1)[1], flags=re.M)[1:]
+            if chunk.split(None, 1)[0] in names]
+    with open(out, "w") as handle:
+        handle.write(head + "\nNETS %d ;\n" % len(kept))
+        handle.write("".join("    - " + chunk for chunk in kept))
+        handle.write("END NETS" + tail)
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco22_record.py START.def CHANGED.def")
-    start, changed = sections(sys.argv[1]), sections(sys.argv[2])
+    arguments = sys.argv[1:]
+    picture = None
+    if arguments[:1] == ["--changed-def"]:
+        picture, arguments = arguments[1], arguments[2:]
+    if len(arguments) != 2:
+        sys.exit("usage: eco22_record.py [--changed-def OUT.def] START.def CHANGED.def")
+    start, changed = sections(arguments[0]), sections(arguments[1])
     failed = False
     vias = via_layers(start["VIAS"])
     vias.update(via_layers(changed["VIAS"]))
@@ -131,6 +148,8 @@ def main():
         by_layer = " ".join("%s:%.1f" % (layer, lengths[layer]) for layer in sorted(lengths))
         print("%-24s %-6s %5d %9.1f  %-34s %s" % (name, kind, pins, sum(lengths.values()), by_layer, " ".join(layers)))
     print("mask list  %s" % " ".join("%s(%d)" % (layer, masks[layer]) for layer in sorted(masks)))
+    if picture:
+        write_changed(arguments[1], picture, {row[0] for row in rows})
     if failed:
         print("FAIL: the change adds, removes or moves cells or pins")
         sys.exit(1)

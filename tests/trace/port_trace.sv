@@ -51,3 +51,50 @@ module port_trace (
 endmodule
 
 bind sce_top port_trace u_port_trace (.*);
+
+// STATUS EVENT AT A CLEAR
+// With +clear_trace, each cycle whose next clk edge meets a STATUS event with a clear of the
+// same bit is written to run.clears beside run.txt, numbered as in the trace. The first and
+// second edges of a clear are told apart by release 2.2's rule, on any RTL.
+module clear_trace (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [4:0] clear,
+  input logic [4:0] events
+);
+  integer file = 0;
+  longint cycle = 0;
+  logic   seen = 1'b0;                      // the edge before took a clear as its first
+  string  name;
+
+  initial begin
+    if ($test$plusargs("clear_trace")) begin
+      if (!$value$plusargs("trace_file=%s", name))
+        name = "trace.txt";
+      if (name.len() > 4 && name.substr(name.len() - 4, name.len() - 1) == ".txt")
+        name = name.substr(0, name.len() - 5);
+      file = $fopen({name, ".clears"}, "w");
+      $fwrite(file, "clear trace\n");
+    end
+  end
+
+  always @(posedge clk)
+    seen <= rst_n && clear != 5'd0 && !seen;
+
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    if (file != 0 && rst_n && (events & clear) != 5'd0) begin
+      if (seen)
+        $fwrite(file, "%0d second clear %b event %b\n", cycle, clear, events);
+      else
+        $fwrite(file, "%0d first clear %b event %b\n", cycle, clear, events);
+    end
+  end
+
+  // The count shows that the run was traced to its end
+  final
+    if (file != 0)
+      $fwrite(file, "cycles %0d\n", cycle);
+endmodule
+
+bind sce_status clear_trace u_clear_trace (.*);
