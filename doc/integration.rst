@@ -144,3 +144,39 @@ straps, and the same ports, registers and resets. What the chip sees differently
 ``make handoff-1250`` collects the grade's views in ``build/handoff/g1250/LEVEL``: GDS,
 netlist, SPEF, abstract LEF, Liberty at three corners, the SDC of both modes (the
 functional one at 800 ps) and each level's chain list.
+
+Release 2.2 of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.2 changes the grade's top in metal only: release 2.1's cells, their places
+and the fill are the chip's base layers and stay, and the lanes and the array are
+release 2.1's. What the chip takes for release 2.2:
+
+- The top's GDS, netlist, SPEF and Liberty at three corners, which are new, and its
+  abstract LEF, which equals release 2.1's byte for byte. The SDC files are those of
+  release 2.1, whose constraints the change does not alter; ``s_axi_wdata[3]`` is
+  read now and carries the AXI input delay of the other data bits.
+- The mask list of the revision: M2 to M7 and V1 to V6. M1, M8, M9 and every base
+  layer stay.
+- The chains keep their lengths and polarities. The three spare flops that the change
+  uses stay on their chains, so a scan pattern of release 2.1 shifts unchanged, but
+  their captured values differ.
+
+``make handoff-1250`` collects release 2.2's views in ``build/handoff/g1250/LEVEL`` as
+above, and the change's database, DEF, list of changes and record in
+``build/handoff/g1250/sce_top/change``.
+
+Software reads the revision in ID: 0x5CE0_0101 is release 2.2, 0x5CE0_0100 any
+earlier engine. On a 0x5CE0_0101 engine:
+
+- CTRL bit 3 (PARITY_STOP) holds the load channel while STATUS.PARITY is set, as ENABLE
+  at 0 would. Software that sets it clears PARITY, or PARITY_STOP, once it has dealt
+  with the failure, and the channel goes on with the block that waited. ENABLE reads
+  back as written throughout, and ``irq`` is unchanged by the stop.
+- A STATUS clear no longer loses an event at the first of its two ``clk`` edges.
+
+On a 0x5CE0_0100 engine (the 1,125 MHz line, and releases 2.0 and 2.1 of the grade),
+a STATUS clear can lose an event of any of the five bits (interface, Registers).
+Software finds a lost DONE from TILES and a lost OVERFLOW or ORDER in the tile's end
+beat, and clears HEADER and PARITY only while the load channel is idle with ENABLE at
+0. CTRL bit 3 reads 0 there, so software can also tell the engines apart by writing it.

@@ -146,8 +146,8 @@ GRADE_R22_PATHS := $(GRADE_R22)/paths
 eco22_paths_run = PATHS_NETLIST=$(2)/layout/final.v PATHS_SPEF=$(2)/parasitics/$(3).spef \
 	PATHS_SDC=constraints/sce_top_1250_func.sdc PATHS_CORNER=$(3) \
 	PATHS_LIBS="$(foreach block,sce_lane sce_mac,$(GRADE_BUILD)/$(block)/abstract/$(block)_$(if $(filter SS,$(3)),slow,fast).lib)" \
-	PATHS_CLASSES=tests/eco22_path_classes.txt PATHS_OUT=$(GRADE_R22_PATHS)/$(1)_$(3).tsv \
-	$(STA_TOOL) -threads $(SIGNOFF_THREADS) -no_splash -exit scripts/eco22_paths.tcl > $(GRADE_R22_PATHS)/$(1)_$(3).log 2>&1 \
+	PATHS_CLASSES=tests/eco22_path_classes.txt PATHS_TOP=sce_top PATHS_OUT=$(GRADE_R22_PATHS)/$(1)_$(3).tsv \
+	$(STA_TOOL) -threads $(SIGNOFF_THREADS) -no_splash -exit scripts/timing_paths.tcl > $(GRADE_R22_PATHS)/$(1)_$(3).log 2>&1 \
 	|| { tail -3 $(GRADE_R22_PATHS)/$(1)_$(3).log; exit 1; }
 
 eco22-paths:
