@@ -440,3 +440,25 @@ something are beside this file.
      - 0
      - 52.5%, 55.1% (floorplan)
      - ``release-2.1.rst``
+   * - slvt-read
+     - 55f2312
+     - sce_top (releases 2.0 and 2.1)
+     - read of the final layouts' Vt by stage, unit and path
+     - +9.2, +11.4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power-1250.rst``
+   * - change-2.2
+     - c5b2544 to e27c564
+     - sce_top (release 2.2)
+     - metal-only change; --only slack,electrical,frozen,equiv and others on nine trials
+     - -25.5 to +11.2
+     - -
+     - -8.3 to +8.3
+     - 0
+     - 0 (router)
+     - unchanged
+     - ``eco-2.2.rst``

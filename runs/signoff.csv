@@ -92,6 +92,20 @@ sce_top_1250,setup_slack_ns,0.011448
 sce_top_1250,synth_cells,11113
 sce_top_1250,timed_endpoints,16298
 sce_top_1250,wire_length_um,380692
+sce_top_1250_eco,bench_cycles_per_voxel,20.66
+sce_top_1250_eco,cell_area_um2,2466.56
+sce_top_1250_eco,core_area_um2,22078.6
+sce_top_1250_eco,die_area_um2,92250.9
+sce_top_1250_eco,excepted_endpoints,614
+sce_top_1250_eco,exceptions,8
+sce_top_1250_eco,hold_slack_ns,0.008262
+sce_top_1250_eco,max_delays_ns,5.4
+sce_top_1250_eco,period_ns,0.8
+sce_top_1250_eco,power_mw,136.493
+sce_top_1250_eco,setup_slack_ns,0.011215
+sce_top_1250_eco,synth_cells,11137
+sce_top_1250_eco,timed_endpoints,16304
+sce_top_1250_eco,wire_length_um,382594
 sce_top_eco,bench_cycles_per_voxel,20.66
 sce_top_eco,cell_area_um2,2483.85
 sce_top_eco,core_area_um2,22078.6

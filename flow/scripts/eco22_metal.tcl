@@ -301,15 +301,19 @@ proc expect_own_output { register gate } {
   }
 }
 
+# The multiplexer in front of a register with an enable
+proc enable_mux { register } {
+  set mux [gate_behind [net_at $register D]]
+  expect_master $mux AO32*
+  expect_same [net_at $mux A2] [net_at $mux A3] "[plain [$register getName]] hold term"
+  expect_own_output $register $mux
+  return $mux
+}
+
 # REGISTER FILE
 # Nets of the start, each checked against the gate that it feeds
 set ctrl0 [inst_named {u_csr.ctrl[0]$_DFFE_PP_}]
-set ctrl_mux [gate_behind [net_at $ctrl0 D]]
-expect_master $ctrl_mux AO32*
-expect_same [net_at $ctrl_mux A2] [net_at $ctrl_mux A3] "ctrl\[0\] hold term"
-expect_own_output $ctrl0 $ctrl_mux
-set ctrl_load [net_at $ctrl_mux B2]
-set ctrl_hold [net_at $ctrl_mux A1]
+set ctrl_load [net_at [enable_mux $ctrl0] B2]
 set load_gate [driver_of $ctrl_load]
 expect_master $load_gate AO32*
 expect_same [net_at $load_gate B1] [net_at $load_gate B2] "register file reset term"
@@ -319,11 +323,7 @@ set w_held [inst_named {u_csr.w_held$_DFF_P_}]
 set w_held_n [net_at $w_held QN]
 set w_held_p [nearest_polarity $w_held_n 1 [centre $w_held]]
 
-set w_data2 [inst_named {u_csr.w_data[2]$_DFFE_PP_}]
-set w_mux [gate_behind [net_at $w_data2 D]]
-expect_master $w_mux AO32*
-expect_same [net_at $w_mux A2] [net_at $w_mux A3] "w_data\[2\] hold term"
-expect_own_output $w_data2 $w_mux
+set w_mux [enable_mux [inst_named {u_csr.w_data[2]$_DFFE_PP_}]]
 set w_fire [net_at $w_mux B2]
 set w_fire_n [net_at $w_mux A1]
 
