@@ -57,7 +57,7 @@ grade-read: layout-final eco
 # equivalence of the power change against release 2.0, the test enable of every
 # SRAM gate, the record of the change in metal and release 2.2's bench runs.
 GRADE_CHECKS := $(GRADE_BUILD)/checks
-GRADE_CHECK_SETTINGS := CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_BUILD) \
+GRADE_CHECK_SETTINGS = CHECK_BUILD=$(GRADE_CHECKS) CHECK_LAYOUT_BUILD=$(GRADE_BUILD) \
 	CHECK_SYNTH_BUILD=$(GRADE_R22_SYNTH) CHECK_SCAN_EXCLUSIONS=tests/scan/scan_exclusions_1250.txt \
 	CHECK_RESET_LIST=$(GRADE_CHECKS)/reset_tb.f CHECK_FLAT_SETTINGS=FLAT_SDC_func=constraints/sce_top_1250_func.sdc \
 	$(foreach level,sce_lane sce_mac sce_top,CHECK_LIMITS_$(level)=signoff/$(level)_1250.limits.toml) \
