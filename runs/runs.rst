@@ -462,3 +462,25 @@ something are beside this file.
      - 0 (router)
      - unchanged
      - ``eco-2.2.rst``
+   * - record-2.2
+     - 0dab8fd to e27c564 (figures committed as 13a5133)
+     - sce_top_1250_eco
+     - whole sign-off with --record at eight threads, PASS
+     - +11.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - unchanged
+     - ``eco-2.2.rst``
+   * - release-2.2
+     - 485fafe
+     - all (1,250 MHz grade, release 2.2)
+     - make signoff-1250 with the release bars from a clean clone, PASS at all four configurations, power 136.49 mW; checks-1250 PASS; releases 1.1 and 2.1 built equal
+     - +24.3, +26.8, +11.4, +11.2
+     - 0
+     - +5.9, +6.9, +8.9, +8.3
+     - 0
+     - 0
+     - 52.5%, 55.1% (floorplan)
+     - ``release-2.2.rst``
