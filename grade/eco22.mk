@@ -111,11 +111,12 @@ grade-r22-synth: grade-r22-rtl
 # RECORD OF THE CHANGE
 # The changed top's DEF against release 2.1's: no cell or pin added, moved or
 # changed, and each changed net with its wire by layer, which gives the mask
-# list. The self-test moves one cell of the start and must fail.
+# list, with a DEF of the changed nets alone for the picture. The self-test
+# moves one cell of the start and must fail.
 .PHONY: eco22-record
 eco22-record:
-	@python3 scripts/eco22_record.py $(GRADE_ECO22_START)/6_final.def $(GRADE_ECO22_TOP)/6_final.def \
-	  > $(GRADE_ECO22_TOP)/reports/eco22_record.txt || { tail -5 $(GRADE_ECO22_TOP)/reports/eco22_record.txt; exit 1; }
+	@python3 scripts/eco22_record.py --changed-def $(GRADE_R22)/changed.def $(GRADE_ECO22_START)/6_final.def \
+	  $(GRADE_ECO22_TOP)/6_final.def > $(GRADE_ECO22_TOP)/reports/eco22_record.txt || { tail -5 $(GRADE_ECO22_TOP)/reports/eco22_record.txt; exit 1; }
 	@awk '/^COMPONENTS/ {inside = 1} inside && /PLACED \( [0-9]+ / && !done {sub(/PLACED \( [0-9]+ /, "PLACED ( 0 "); done = 1} {print}' \
 	  $(GRADE_ECO22_TOP)/6_final.def > $(GRADE_R22)/moved_cell.def
 	@if python3 scripts/eco22_record.py $(GRADE_ECO22_START)/6_final.def $(GRADE_R22)/moved_cell.def \
@@ -132,8 +133,6 @@ GRADE_ECO22_IMAGE_AREA := 0 0 185 48
 
 .PHONY: eco22-image eco22-paths
 eco22-image: eco22-record
-	python3 scripts/eco22_record.py --changed-def $(GRADE_R22)/changed.def $(GRADE_ECO22_START)/6_final.def \
-	  $(GRADE_ECO22_TOP)/6_final.def > /dev/null
 	ECO22_CHANGED_DEF=$(abspath $(GRADE_R22))/changed.def ECO22_IMAGE=$(abspath $(GRADE_R22))/sce_top_2.2_change.png \
 	ECO22_IMAGE_AREA="$(GRADE_ECO22_IMAGE_AREA)" \
 	$(MAKE) --no-print-directory grade-eco22-view $(eco22_flow) ECO22_RUN_SCRIPT=flow/scripts/eco22_image.tcl ECO22_RUN_LOG=eco22_image

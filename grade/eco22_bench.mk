@@ -42,10 +42,10 @@ BENCH_ARGS_stop_axi_reset  := +test=stop_axi_reset +cases=$(GRADE_R22_CASES) +sr
 GRADE_R22_BENCH     := $(GRADE_R22)/bench
 GRADE_R22_BENCH_R21 := $(GRADE_R22)/bench_r21
 
-# $(1) RTL folder, $(2) bench folder
+# $(1) RTL folder, $(2) bench folder, $(3) further sed expressions on the file list
 define r22_bench_build
 	mkdir -p $(2)
-	sed -e 's#^-y rtl/#-y $(1)/#' -e 's#^tb/#$(GRADE_R22_TB)/#' $(GRADE_R22_TB)/sce_tb.f > $(2)/sce_tb.f
+	sed -e 's#^-y rtl/#-y $(1)/#' -e 's#^tb/#$(GRADE_R22_TB)/#' $(3) $(GRADE_R22_TB)/sce_tb.f > $(2)/sce_tb.f
 	echo +incdir+$(GRADE_R22_TB) >> $(2)/sce_tb.f
 	$(call bench_compile,sce_tb,$(2)/sce_tb.f,$(2))
 endef
@@ -91,19 +91,11 @@ bench-r22-on-r21: $(GRADE_R22_BENCH_R21)/obj/Vsce_tb
 BENCH_ARGS_release22 := +test=release22 +cases=$(GRADE_R22_CASES) +sram_fill=7
 GRADE_R22_CHAIN      := $(GRADE_R22)/chain
 
-# $(1) RTL folder, $(2) bench folder
-define r22_chain_build
-	mkdir -p $(2)
-	sed -e 's#^-y rtl/#-y $(1)/#' -e 's#^tb/#$(GRADE_R22_TB)/#' -e '/_checks\.sv$$/d' $(GRADE_R22_TB)/sce_tb.f > $(2)/sce_tb.f
-	echo +incdir+$(GRADE_R22_TB) >> $(2)/sce_tb.f
-	$(call bench_compile,sce_tb,$(2)/sce_tb.f,$(2))
-endef
-
 $(GRADE_R22_CHAIN)/r22/obj/Vsce_tb: $(GRADE_R22_TB)/.patched $(GRADE_R22_RTL)/.patched
-	$(call r22_chain_build,$(GRADE_R22_RTL),$(GRADE_R22_CHAIN)/r22)
+	$(call r22_bench_build,$(GRADE_R22_RTL),$(GRADE_R22_CHAIN)/r22,-e '/_checks\.sv$$/d')
 
 $(GRADE_R22_CHAIN)/r21/obj/Vsce_tb: $(GRADE_R22_TB)/.patched $(GRADE_RTL)/.patched
-	$(call r22_chain_build,$(GRADE_RTL),$(GRADE_R22_CHAIN)/r21)
+	$(call r22_bench_build,$(GRADE_RTL),$(GRADE_R22_CHAIN)/r21,-e '/_checks\.sv$$/d')
 
 .PHONY: bench-r22-chain
 bench-r22-chain: $(GRADE_R22_CHAIN)/r22/obj/Vsce_tb $(GRADE_R22_CHAIN)/r21/obj/Vsce_tb
