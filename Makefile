@@ -15,7 +15,7 @@ include tb/bench.mk
 include tools/sim.mk
 include tools/equiv.mk
 include scripts/ci.mk
-include scripts/checks.mk tools/checks.mk
+include scripts/checks.mk tools/checks.mk scripts/chain_table.mk
 
 lint: rtl-lint
 

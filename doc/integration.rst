@@ -49,8 +49,8 @@ Resets and test
   1, 3, 7, 9 (lanes' chain 1)       2,583     inverted
   4 (multiply array's chain 0)      2,555     inverted
   5 (multiply array's chain 1)      2,554     true
-  10 (top, ``clk``)                 3,255     inverted
-  11 (top, ``axi_clk``)             69        inverted
+  10 (top, ``clk``)                 3,234     true
+  11 (top, ``axi_clk``)             67        inverted
   ================================= ========= =====================
 
   The chain list of the changed lane is ``scan_chains.txt`` in ``build/handoff/eco/sce_lane``.

@@ -270,7 +270,7 @@ checks-eco: eco-rtl
 	echo "change: $$(( $(words $(ECO_CHECK_TARGETS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-CHECKS_EXTRA = checks-eco
+CHECKS_EXTRA = checks-eco check-chain-table-1125
 
 # HAND-OFF VIEWS OF THE CHANGE
 # The changed lane's views, the top's GDS merged with it and the top's views written

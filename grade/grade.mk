@@ -80,6 +80,7 @@ checks-1250: grade-rtl grade-r22-rtl
 	$(MAKE) --no-print-directory bench-r22-on-r21 || { failed=1; echo "bench-r22-on-r21 failed"; }; \
 	$(MAKE) --no-print-directory bench-r22-chain || { failed=1; echo "bench-r22-chain failed"; }; \
 	$(MAKE) --no-print-directory eco22-record || { failed=1; echo "eco22-record failed"; }; \
+	$(MAKE) --no-print-directory check-chain-table-1250 || { failed=1; echo "check-chain-table-1250 failed"; }; \
 	test $$failed -eq 0
 
 # BUILD AND SIGN-OFF
