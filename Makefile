@@ -69,5 +69,5 @@ handoff: layout-final
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  echo "$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
 	done
-include eco/eco.mk
+include eco/eco.mk eco/eco12.mk
 include grade/grade.mk

@@ -1,0 +1,85 @@
+# RELEASE 1.2
+# The 1,125 MHz line's top at register map revision 1.1, as a functional
+# change with new cells on release 1.1's routed top. Its RTL is release 1.1's
+# (rtl/ with the parity change) with the change of the register file, the
+# status unit and the top's wiring that release 2.2 made: the two lines' files
+# agree there, so the patch is the grade's own text. rtl/ and every earlier
+# folder stay as they are, so that releases 1.1, 2.1 and 2.2 build as released.
+R12         ?= $(ECO_BUILD)/r12
+R12_RTL     := $(R12)/rtl
+R12_PATCHES := $(ECO_PATCH) grade/rtl_eco22.patch
+
+.PHONY: r12-rtl
+r12-rtl: $(R12_RTL)/.patched
+
+$(R12_RTL)/.patched: $(R12_PATCHES) $(ECO_RTL_FILES)
+	$(call patched_rtl,$(R12),$(R12_PATCHES))
+
+# SYNTHESIS OF THE CHANGED TOP
+# By the 1,125 MHz top's rules, with the partitions as boxes: the reference of
+# the equivalence check and the target of the netlist change
+R12_SYNTH     := $(R12)/synth
+R12_TOP_RTL   := $(addprefix $(R12)/,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+	rtl/lane/sce_lane.sv rtl/mac/sce_mac.sv)
+R12_NETLIST   := $(R12_SYNTH)/sce_top/synth.v
+
+.PHONY: r12-synth
+r12-synth: $(R12_NETLIST)
+
+$(R12_NETLIST): $(R12_RTL)/.patched tools/synth.tcl tools/synth.mk constraints/sce_top_func.sdc
+	$(MAKE) --no-print-directory -f tools/synth.mk $@ SYNTH_BUILD=$(R12_SYNTH) SYNTH_RTL_sce_top="$(R12_TOP_RTL)"
+
+$(R12_TOP_RTL): $(R12_RTL)/.patched ;
+
+include eco/eco12_bench.mk eco/eco12_trace.mk
+
+# WEIGHT PORT'S SPARE ENTRY
+# The mutant check's survivor in sce_skid's spare data, at the weight port: the
+# array's beat port never stalls a beat that the skid offers, so the spare entry
+# never fills. The proof compares the skid with the mutant on free inputs ahead
+# of the beat port; its self-test lets the beat port's queue stall and must fail.
+R12_PROOF := $(R12)/proof
+
+.PHONY: proof-weight-port
+proof-weight-port: $(R12_RTL)/.patched
+	@rm -rf $(R12_PROOF) && mkdir -p $(R12_PROOF)
+	@cp $(R12_RTL)/lib/sce_fifo.sv $(R12_RTL)/mac/mac_input.sv $(R12_RTL)/top/sce_skid.sv \
+	  tests/formal/sce_skid_mutant.sv tests/formal/weight_port_miter.sv tests/formal/weight_port.sby $(R12_PROOF)/
+	@cd $(R12_PROOF) && sby -f weight_port.sby prove > prove.log 2>&1; \
+	if grep -q 'DONE (PASS' prove.log; then echo "PASS weight port: the spare entry's mutant equals the skid"; \
+	else tail -3 prove.log; echo "FAIL weight port proof"; exit 1; fi
+	@cd $(R12_PROOF) && sby -f weight_port.sby stall_selftest > stall_selftest.log 2>&1; \
+	if grep -q 'DONE (FAIL' stall_selftest.log; then echo "PASS weight port selftest: with a stalling beat port the mutant differs"; \
+	else tail -3 stall_selftest.log; echo "FAIL weight port selftest: a stalling beat port does not show the mutant"; exit 1; fi
+	@cd $(R12_PROOF) && sby -f weight_port.sby cover > cover.log 2>&1; \
+	if grep -q 'DONE (PASS' cover.log; then echo "PASS weight port cover: a beat moves on while the next is taken"; \
+	else tail -3 cover.log; echo "FAIL weight port cover"; exit 1; fi
+
+# NETLIST STAGE
+# The comparison of release 1.1's final top with the changed RTL's synthesis
+# for the registers whose next state changes, then the stage that makes those
+# edits and the spare groups on the routed start. The later stages (place,
+# clock, scan, route, timing) are not written yet.
+R12_LAYOUT  := $(R12)/layout/sce_top
+R12_START   := $(ECO_SCAN_BUILD)/sce_top
+R12_CHANGED := u_csr.ctrl[[]3]* u_csr.w_data[[]3]* u_status.clear_seen* u_status.sticky[[]*]* \
+	u_csr.s_axi_rdata[[]0]* u_csr.s_axi_rdata[[]3]*
+
+# The spare groups take the grade top's kinds and sizes from its settings
+r12_grade_spare = $(shell sed -n 's/^export UNIT_SPARE_$(1) *= *//p' flow/grade_spares.mk)
+r12_spares = UNIT_SPARE_GATES="$(call r12_grade_spare,GATES)" UNIT_SPARE_TIE=$(call r12_grade_spare,TIE) \
+	UNIT_SPARE_EVERY=$(call r12_grade_spare,EVERY) UNIT_SPARE_LEAST=$(call r12_grade_spare,LEAST) \
+	UNIT_SPARE_SUBUNITS="u_xbar?u_request u_xbar?u_response" \
+	UNIT_SPARE_SKIP="u_core_reset?* u_control_reset?* u_load_port?pin_*"
+
+.PHONY: r12-netlist
+r12-netlist: $(R12_NETLIST)
+	@rm -rf $(R12_LAYOUT) && mkdir -p $(R12_LAYOUT)/reports $(R12_LAYOUT)/logs
+	python3 scripts/eco12_compare.py $(R12_START)/6_final.v $(R12_NETLIST) --tcl $(R12_LAYOUT)/eco12_changes.tcl \
+	  --registers $(foreach pattern,$(R12_CHANGED),'$(pattern)') | tee $(R12_LAYOUT)/reports/eco12_compare.txt | cut -c1-200
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_START=$(abspath $(R12_START))/6_final.odb ECO12_SCRIPTS=$(abspath flow/scripts) \
+	  ECO12_CHANGES=$(abspath $(R12_LAYOUT))/eco12_changes.tcl REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports \
+	  RESULTS_DIR=$(abspath $(R12_LAYOUT)) $(r12_spares) \
+	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_netlist.tcl > $(R12_LAYOUT)/logs/eco12_netlist.log 2>&1 \
+	  || { tail -5 $(R12_LAYOUT)/logs/eco12_netlist.log; exit 1; }
+	@grep -h 'FLW-2410' $(R12_LAYOUT)/logs/eco12_netlist.log
