@@ -1,0 +1,285 @@
+# RELEASE 1.2 NETLIST
+# Release 1.1's final top takes the mended STATUS clear and the parity stop
+# with new cells, and spare groups for later metal changes. The new cells are
+# left unplaced, with their clock and scan pins open: the next stages place
+# them, hang them on the tree and stitch them.
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(ECO12_START)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(ECO12_SCRIPTS)/eco_query.tcl
+set report [open $::env(REPORTS_DIR)/eco12_netlist.rpt w]
+
+set changed [dict create]
+set added {}
+
+proc note_net { net } {
+  global changed
+  dict set changed [$net getName] $net
+}
+
+proc escaped { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc new_inst { master name role } {
+  global block db report added by_name
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+  if { $inst == "NULL" } {
+    utl::error FLW 2401 "cannot add $name of $master"
+  }
+  lappend added $inst
+  dict set by_name $name $inst
+  puts $report [format "add   %-40s %-22s %s" $name $master $role]
+  return $inst
+}
+
+proc new_net { name } {
+  global block
+  set net [odb::dbNet_create $block $name]
+  note_net $net
+  return $net
+}
+
+# A source of the comparison: a new cell's pin, a start cell's pin or a port
+proc source_net { source } {
+  global block
+  lassign $source kind name pin
+  switch $kind {
+    new {
+      lassign [split $name /] inst_name out_pin
+      return [net_at [inst_named $inst_name] $out_pin]
+    }
+    pin {
+      return [net_at [inst_named $name] $pin]
+    }
+    port {
+      return [[$block findBTerm $name] getNet]
+    }
+  }
+  utl::error FLW 2402 "unknown source $source"
+}
+
+# A gate: master, name, inputs as {pin net ...}; its output nets are new
+proc new_gate { master name inputs role } {
+  set inst [new_inst $master $name $role]
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+    note_net $net
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set net [new_net ${name}_[[$iterm getMTerm] getName]]
+      $iterm connect $net
+      lappend outputs $net
+    }
+  }
+  return [lindex $outputs 0]
+}
+
+# A pin of the start moves from its net to another
+proc cut_pin { inst pin net role } {
+  global report
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  note_net $old
+  note_net $net
+  $iterm disconnect
+  $iterm connect $net
+  puts $report [format "cut   %-40s %-6s from %-16s to %-22s %s" [plain [$inst getName]] $pin [$old getName] [$net getName] $role]
+}
+
+# COMPARISON
+# The commands written by the comparison with the changed RTL's synthesis
+set flop_master SDFHx1_ASAP7_75t_L
+
+proc eco_flop { name } {
+  global flop_master
+  set inst [new_inst $flop_master $name "register of the changed RTL, stored true"]
+  [$inst findITerm QN] connect [new_net eco12_[regsub -all {[^A-Za-z0-9]+} $name _]n]
+}
+
+proc eco_gate { name master inputs } {
+  set connections {}
+  foreach {pin source} $inputs {
+    lappend connections $pin [source_net $source]
+  }
+  new_gate $master $name $connections "gate of the changed RTL's synthesis"
+}
+
+proc eco_connect { name pin source } {
+  set net [source_net $source]
+  [[inst_named $name] findITerm $pin] connect $net
+  note_net $net
+}
+
+proc eco_cut { name pin source role } {
+  cut_pin [inst_named $name] $pin [source_net $source] "next state of the changed RTL ($role)"
+}
+
+source $::env(ECO12_CHANGES)
+
+# PARITY STOP
+set ctrl0 [inst_named {u_csr.ctrl[0]$_DFFE_PP_}]
+# The branch of ctrl_enable that leaves the register file for the load port
+# and the loader: the first buffer below which only they are found
+proc reaches_register_file { inst depth } {
+  if { [string match u_csr.* [plain [$inst getName]]] } {
+    return 1
+  }
+  if { $depth == 0 || [[$inst getMaster] isSequential] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] && [reaches_register_file [$load getInst] [expr { $depth - 1 }]] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set branches {}
+foreach pair [polarity_nets [net_at $ctrl0 QN]] {
+  lassign $pair net polarity
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [is_buffer $inst] && ![reaches_register_file $inst 8]
+         && [reaches_register_file [driver_of $net] 8] } {
+      lappend branches [list $inst $polarity]
+    }
+  }
+}
+if { [llength $branches] != 1 } {
+  utl::error FLW 2407 "ctrl_enable has [llength $branches] branches that leave the register file, not one"
+}
+lassign [lindex $branches 0] branch_inst branch_polarity
+
+# ctrl[0] for the new gate comes from above the branch, which the gate drives
+set below [dict create]
+set queue [list [net_at $branch_inst Y]]
+while { [llength $queue] } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  dict set below [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst]) } {
+      lappend queue [net_at $inst Y]
+    }
+  }
+}
+
+# The branch carries ENABLE or its complement. One gate gives the load
+# channel's enable in the branch's polarity, so that PARITY passes one gate.
+set sticky4 [inst_named {u_status.sticky[4]$_DFF_P_}]
+set parity_n [net_at $sticky4 QN]
+set ctrl3_n [net_at [inst_named {u_csr.ctrl[3]$_DFFE_PP_}] QN]
+if { $branch_polarity == 1 } {
+  set ctrl0_p [nearest_polarity [net_at $ctrl0 QN] 1 [centre $branch_inst] $below]
+  set enable [new_gate AO22x1_ASAP7_75t_L eco12_load_enable [list A1 $ctrl0_p A2 $ctrl3_n B1 $ctrl0_p B2 $parity_n] \
+    "load channel enable"]
+} else {
+  set ctrl0_n [nearest_polarity [net_at $ctrl0 QN] 0 [centre $branch_inst] $below]
+  set ctrl0_p [new_gate INVx1_ASAP7_75t_L eco12_ctrl_enable [list A $ctrl0_n] "ctrl\[0\] for the load channel's enable"]
+  set enable [new_gate OAI21x1_ASAP7_75t_L eco12_load_enable_n [list A1 $ctrl3_n A2 $parity_n B $ctrl0_p] \
+    "load channel enable, inverted"]
+}
+cut_pin $branch_inst A $enable "ctrl_enable branch to the load port and the loader"
+
+# SPARE GROUPS
+# The grade top's groups: each unit of the top, found by its named cells, gets
+# UNIT_SPARE_GATES once for every UNIT_SPARE_EVERY cells (at least
+# UNIT_SPARE_LEAST times) and a scan flop for each set. Their inputs are tied
+# low; the placement stage places them and the clock and scan stages join
+# the flops.
+set subunits $::env(UNIT_SPARE_SUBUNITS)
+set skipped $::env(UNIT_SPARE_SKIP)
+set unit_count [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] isBlock] || [string match eco_* [plain $name]] || [lsearch -exact $added $inst] >= 0
+       || ![regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit] } {
+    continue
+  }
+  set skip 0
+  foreach pattern $skipped {
+    if { [string match $pattern $name] } {
+      set skip 1
+    }
+  }
+  foreach subunit $subunits {
+    if { [string match $subunit?* $name] } {
+      set unit $subunit
+    }
+  }
+  if { !$skip } {
+    dict incr unit_count $unit
+  }
+}
+
+set spare_gate_masters $::env(UNIT_SPARE_GATES)
+set tie_master $::env(UNIT_SPARE_TIE)
+set loads_per_tie 16
+puts $report [format "%-14s %-18s %6s %6s %6s %5s" group unit cells gates flops ties]
+dict for {unit count} $unit_count {
+  regexp {u_[A-Za-z0-9_]+$} $unit label
+  set sets [expr { max($::env(UNIT_SPARE_LEAST), int(round($count / double($::env(UNIT_SPARE_EVERY))))) }]
+  set members {}
+  for { set index 0 } { $index < $sets } { incr index } {
+    lappend members {*}$spare_gate_masters
+  }
+  for { set index 0 } { $index < $sets } { incr index } {
+    lappend members $flop_master
+  }
+  set tie_net NULL
+  set loads 0
+  set ties 0
+  set gates 0
+  set flops 0
+  foreach master $members {
+    if { $master == $flop_master } {
+      set inst [new_inst $master spare_${label}_flop_$flops "spare flop of $label"]
+      [$inst findITerm QN] connect [new_net spare_${label}_flop_${flops}_qn]
+      set inputs {D}
+      incr flops
+    } else {
+      regexp {^([A-Z]+[0-9]*)x} $master -> kind
+      set inst [new_inst $master spare_${label}_[string tolower $kind]_$gates "spare gate of $label"]
+      set inputs [lmap mterm [[$db findMaster $master] getMTerms] {
+        expr { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" ? [$mterm getName] : [continue] }
+      }]
+      incr gates
+    }
+    foreach pin $inputs {
+      if { $tie_net == "NULL" || $loads >= $loads_per_tie } {
+        set tie [new_inst $tie_master spare_${label}_tie_$ties "tie of $label"]
+        set tie_net [new_net spare_${label}_low_$ties]
+        [$tie findITerm L] connect $tie_net
+        incr ties
+        set loads 0
+      }
+      [$inst findITerm $pin] connect $tie_net
+      incr loads
+    }
+  }
+  puts $report [format "%-14s %-18s %6d %6d %6d %5d" $label $unit $count $gates $flops $ties]
+}
+
+# RESULT
+# The next stages read the changed nets from this list
+set listing [open $::env(REPORTS_DIR)/eco12_changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $listing $name
+}
+close $listing
+close $report
+global_connect
+utl::info FLW 2410 "[llength $added] cells added, [dict size $changed] nets changed"
+write_db $::env(RESULTS_DIR)/eco12_1_netlist.odb
