@@ -83,3 +83,17 @@ r12-netlist: $(R12_NETLIST)
 	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_netlist.tcl > $(R12_LAYOUT)/logs/eco12_netlist.log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_netlist.log; exit 1; }
 	@grep -h 'FLW-2410' $(R12_LAYOUT)/logs/eco12_netlist.log
+
+# EQUIVALENCE TRIAL OF THE NETLIST STAGE
+# Until the clock and scan stages exist, the netlist stage's database with
+# its new flops hung on their domains' clock nets, judged by sign-off's
+# equivalence check alone against the synthesis of the changed RTL
+R12_TRIAL := $(R12)/trial
+
+.PHONY: r12-equiv-trial
+r12-equiv-trial:
+	@mkdir -p $(R12_TRIAL) && touch $(R12_TRIAL)/6_final.gds
+	ECO12_NETLIST_DB=$(abspath $(R12_LAYOUT))/eco12_1_netlist.odb ECO12_SCRIPTS=$(abspath flow/scripts) \
+	  ECO12_TRIAL_DEF=$(abspath $(R12_TRIAL))/6_final.def \
+	  $(LAYOUT_TOOL) -exit flow/scripts/eco12_trial_clocks.tcl > $(R12_TRIAL)/trial.log 2>&1 || { tail -5 $(R12_TRIAL)/trial.log; exit 1; }
+	signoff run signoff/sce_top_eco2.toml --only equiv -j $(SIGNOFF_THREADS) -D layout=$(R12_TRIAL) --out $(R12_TRIAL)/signoff

@@ -124,74 +124,93 @@ source $::env(ECO12_CHANGES)
 
 # PARITY STOP
 set ctrl0 [inst_named {u_csr.ctrl[0]$_DFFE_PP_}]
-# The branch of ctrl_enable that leaves the register file for the load port
-# and the loader: the first buffer below which only they are found
-proc reaches_register_file { inst depth } {
-  if { [string match u_csr.* [plain [$inst getName]]] } {
-    return 1
+# Whether a cell's output reaches, within depth cells, a register whose name
+# matches one of the patterns. The answers are kept, since the trees share
+# most of their cells.
+set reach_memo [dict create]
+proc reaches { inst depth patterns } {
+  global reach_memo
+  set name [plain [$inst getName]]
+  foreach pattern $patterns {
+    if { [string match $pattern $name] && [[$inst getMaster] isSequential] } {
+      return 1
+    }
   }
   if { $depth == 0 || [[$inst getMaster] isSequential] } {
     return 0
   }
+  set key [list $name $depth $patterns]
+  if { [dict exists $reach_memo $key] } {
+    return [dict get $reach_memo $key]
+  }
+  set found 0
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
       foreach load [[$iterm getNet] getITerms] {
-        if { [$load isInputSignal] && [reaches_register_file [$load getInst] [expr { $depth - 1 }]] } {
-          return 1
+        if { [$load isInputSignal] && [reaches [$load getInst] [expr { $depth - 1 }] $patterns] } {
+          set found 1
+          break
         }
       }
     }
+    if { $found } {
+      break
+    }
   }
-  return 0
+  dict set reach_memo $key $found
+  return $found
 }
 
-set branches {}
+# Every load of ctrl_enable's tree that reaches the load port's or the loader's
+# registers and none of the register file's or the status unit's belongs to the
+# load channel. Release 1.1's tree runs through six hold buffers before it
+# splits, and the split is at logic gates, not at a buffer, so each such input
+# takes the load channel's enable instead. The new cells keep ctrl[0].
+set reach_depth 24
+set loads {}
 foreach pair [polarity_nets [net_at $ctrl0 QN]] {
   lassign $pair net polarity
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [is_buffer $inst] && ![reaches_register_file $inst 8]
-         && [reaches_register_file [driver_of $net] 8] } {
-      lappend branches [list $inst $polarity]
+    if { ![$iterm isInputSignal] || [is_buffer $inst] || [is_inverter $inst] } {
+      continue
+    }
+    if { [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "D" } {
+      continue
+    }
+    if { [string match eco12_* [plain [$inst getName]]] } {
+      continue
+    }
+    if { [reaches $inst $reach_depth {u_load_port.* u_loader.*}] && ![reaches $inst $reach_depth {u_csr.* u_status.*}] } {
+      lappend loads [list $inst [[$iterm getMTerm] getName] $polarity]
     }
   }
 }
-if { [llength $branches] != 1 } {
-  utl::error FLW 2407 "ctrl_enable has [llength $branches] branches that leave the register file, not one"
-}
-lassign [lindex $branches 0] branch_inst branch_polarity
-
-# ctrl[0] for the new gate comes from above the branch, which the gate drives
-set below [dict create]
-set queue [list [net_at $branch_inst Y]]
-while { [llength $queue] } {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  dict set below [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst]) } {
-      lappend queue [net_at $inst Y]
-    }
-  }
+if { [llength $loads] == 0 } {
+  utl::error FLW 2407 "no load of ctrl_enable outside the register file"
 }
 
-# The branch carries ENABLE or its complement. One gate gives the load
-# channel's enable in the branch's polarity, so that PARITY passes one gate.
+# The enable is made once beside ctrl[0]'s register in the complement that
+# the tree carries at the register (QN), and inverted for loads of the other
+# polarity. PARITY passes one gate on its way.
 set sticky4 [inst_named {u_status.sticky[4]$_DFF_P_}]
 set parity_n [net_at $sticky4 QN]
 set ctrl3_n [net_at [inst_named {u_csr.ctrl[3]$_DFFE_PP_}] QN]
-if { $branch_polarity == 1 } {
-  set ctrl0_p [nearest_polarity [net_at $ctrl0 QN] 1 [centre $branch_inst] $below]
-  set enable [new_gate AO22x1_ASAP7_75t_L eco12_load_enable [list A1 $ctrl0_p A2 $ctrl3_n B1 $ctrl0_p B2 $parity_n] \
-    "load channel enable"]
-} else {
-  set ctrl0_n [nearest_polarity [net_at $ctrl0 QN] 0 [centre $branch_inst] $below]
-  set ctrl0_p [new_gate INVx1_ASAP7_75t_L eco12_ctrl_enable [list A $ctrl0_n] "ctrl\[0\] for the load channel's enable"]
-  set enable [new_gate OAI21x1_ASAP7_75t_L eco12_load_enable_n [list A1 $ctrl3_n A2 $parity_n B $ctrl0_p] \
-    "load channel enable, inverted"]
+set ctrl0_p [new_gate INVx1_ASAP7_75t_L eco12_ctrl_enable [list A [net_at $ctrl0 QN]] "ctrl\[0\] for the load channel's enable"]
+set enable_n [new_gate OAI21x1_ASAP7_75t_L eco12_load_enable_n [list A1 $ctrl3_n A2 $parity_n B $ctrl0_p] \
+  "load channel enable, inverted"]
+set enable_p NULL
+foreach load $loads {
+  lassign $load inst pin polarity
+  if { $polarity == 0 } {
+    cut_pin $inst $pin $enable_n "load channel enable, inverted"
+  } else {
+    if { $enable_p == "NULL" } {
+      set enable_p [new_gate INVx1_ASAP7_75t_L eco12_load_enable [list A $enable_n] "load channel enable"]
+    }
+    cut_pin $inst $pin $enable_p "load channel enable"
+  }
 }
-cut_pin $branch_inst A $enable "ctrl_enable branch to the load port and the loader"
 
 # SPARE GROUPS
 # The grade top's groups: each unit of the top, found by its named cells, gets
