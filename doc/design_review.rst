@@ -498,3 +498,71 @@ interface specification, and who worked each case cycle by cycle (V22 rows).
      - low
      - The erratum covers all five bits and where each can be recovered.
      - The specification and the integration notes.
+
+Release 1.2: a functional change of the 1,125 MHz line's top
+------------------------------------------------------------
+
+The plan's section for release 1.2 was reviewed before the work began (R12 rows). The
+review of the rewritten interface specification and plan by a reader who had no part in
+them has not been held yet, so no V12 rows exist. Rows marked open have no run behind
+them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - A spare group on the load pin registers' leaf reroutes that leaf and costs
+       ``scan_in[10]`` its 2.1 ps of hold.
+     - high
+     - The pin registers' leaves and chain 10's head leaf take no new sink, and a new
+       sink gets a stub with the leaf's wire held.
+     - Open. A trial showed the router keeping a leaf's whole wire and adding a
+       0.26 um branch (plan, *Layout stages*). The clock stage and the hold read at every
+       sink of each touched leaf are not written yet.
+   * - R12-2
+     - The project's ECO stages delete unread start logic, re-place all fill and widen
+       cells, so the frozen check's ``placement`` fails.
+     - high
+     - Unread start cells stay, fill leaves only under new cells, start cells change
+       only by same-footprint swaps.
+     - Open. The netlist stage removes nothing (its nine cuts leave the old drivers in
+       place). The placement stage and the frozen check are not run yet.
+   * - R12-3
+     - Eighteen runs in sign-off's bench, which takes twelve.
+     - moderate
+     - The six runs are chained into the parity run.
+     - ``make bench-r12-chain``: passes on release 1.2's RTL, fails on 1.1's at a
+       clear's first edge. ``sce_top_eco2``'s design lists the eleven locked runs and
+       the chained run; its bench has not been run by sign-off yet.
+   * - R12-4
+     - The integration notes give release 1.1's chains 10 and 11 as release 2.1's
+       3,255 and 69 flops, both inverted.
+     - high
+     - Release 1.1's table mended to 3,234 (true) and 67 (inverted).
+     - ``make check-chain-table-1125`` and ``check-chain-table-1250`` compare each
+       line's table with the scan check of its build; each first fails on a copy with
+       one length raised by one. In ``checks-eco`` and ``checks-1250``.
+   * - R12-5
+     - No free rows for spare groups, and the crossbar's, arbiter's and pool's groups
+       would land in the band under the array.
+     - moderate
+     - Groups go by query into fill within a stated distance of their unit, those three
+       outside the band.
+     - Open. The groups are made by the netlist stage (11 groups, 115 gates, 23 flops);
+       their placement is not written yet.
+   * - F12-1
+     - Release 2.2's mutant check left ``sce_skid.sv`` line 53 (the weight port's
+       spare data) alive.
+     - low
+     - No test can kill it. The array's beat port takes every beat that the weight port
+       offers, so the spare entry never fills and the mutant's output equals the skid's
+       in every cycle. The proof holds on both lines' files, which are the same.
+     - ``make proof-weight-port``: proof of equal outputs on free inputs ahead of the
+       beat port, a self-test in which a stalling beat port shows the mutant, and a cover
+       of a beat moving on while the next is taken. No bench test was added.

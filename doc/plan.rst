@@ -792,3 +792,126 @@ Verification
   synthesis of the changed RTL, the bench above, timing, power and IR.
 - ``make checks-1250`` runs the project's checks on release 2.2, and ``make
   eco22-record`` compares the changed DEF with its start.
+
+Release 1.2: a functional change of the 1,125 MHz line's top
+-------------------------------------------------------------
+
+Release 1.2 brings the 1,125 MHz top to register map revision 1.1, the behaviour of
+release 2.2 at every pin and register, so that one driver serves both lines (*Bojnurd-SCE
+interface*, sections Registers and Parity stop). Every layer of the top may change, while
+the lanes and the array keep release 1.1's layouts, views and sign-off. The change is a
+functional ECO with new cells on release 1.1's final top.
+
+RTL and synthesis
+^^^^^^^^^^^^^^^^^
+
+The RTL is release 1.1's (``rtl/`` with the parity change) with ``grade/rtl_eco22.patch``,
+which applies to it without fuzz: the register file, the status unit and the top's wiring
+are the same text on both lines. ``make r12-rtl`` builds it in ``build/eco/r12/rtl``, and
+``make r12-synth`` synthesizes the top by the 1,125 MHz rules:
+
+============================== ========= ======= ==========
+Netlist                        Cells     Flops   SLVT
+============================== ========= ======= ==========
+release 1.1's top synthesis    11,148    3,305   2.8%
+synthesis of the changed RTL   11,204    3,308   2.2%
+============================== ========= ======= ==========
+
+Netlist change
+^^^^^^^^^^^^^^
+
+Release 2.2 found each net of the change by the structure of the grade's register file.
+That structure is not in release 1.1's netlist: synthesis merged the enable multiplexers
+into wider gates, and ``ctrl[0]`` reaches the load channel only in its complement. The
+change is therefore taken from the synthesis of the changed RTL by
+``scripts/eco12_compare.py``. It matches each net of the synthesis to a start net that
+computes the same function, from registers, ports and partition pins forward, seeing
+through the start's buffers and inverter pairs. A whole-netlist comparison is no use here,
+because the two syntheses of nearly the same RTL differ in structure nearly everywhere
+(about 3,000 unmatched gates, run on 24 December). The comparison is therefore limited to
+the registers whose next state the RTL changes: the three new ones, the five sticky bits
+and read data bits 0 and 3. Gates of their next-state logic that no start gate computes
+are added, and those registers' D pins are cut over. The load channel's enable is cut
+where ``ctrl_enable``'s tree reaches the load port and the loader. In release 1.1 that
+tree runs from ``ctrl[0]``'s QN through six hold buffers and splits at logic gates, not at
+a buffer, so each input that reaches the load port's or the loader's registers and none
+of the register file's or the status unit's takes the new enable.
+
+The netlist stage (``make r12-netlist``, ``flow/scripts/eco12_netlist.tcl``) on release
+1.1's final top gave (24 December):
+
+==================================== ============================================================
+Item                                 Count
+==================================== ============================================================
+new registers                        3 (``ctrl[3]``, ``w_data[3]``, ``clear_seen``), SDFHx1
+gates from the comparison            82
+load channel's enable                3 (INV of ``ctrl[0]``'s complement, OAI21, INV)
+inputs cut over                      9 (sticky bits 0 to 4, read data bits 0 and 3, and the
+                                     enable at ``_13537_`` and ``_20035_``)
+spare groups                         11 groups, 115 gates, 23 flops, 23 ties
+cells added in all                   249
+==================================== ============================================================
+
+The plan's estimate of about 30 gates held for release 2.2, where the change was designed
+by hand on the grade's structure. Here the next-state logic of the changed registers comes
+whole from synthesis wherever the start has no gate of the same function, so the change
+takes 85 gates. The start cells that the cuts leave unread stay, with their outputs open.
+
+Sign-off's equivalence check judged the stage's database with the new flops hung on their
+domains' clock nets (``make r12-equiv-trial``, since the clock stage is not written): 6 of
+6 items passed against the synthesis of the changed RTL, with scan_en at 0. Its first run
+failed on ``ctrl[0]`` and read data bit 0, because the stage had cut ``ctrl_enable`` at the
+first buffer whose loads reach no register file register within eight cells. That buffer
+was the first of the six hold buffers, which also carry ``ctrl[0]``'s own feedback; the
+search now follows the tree to the load channel's registers.
+
+Layout stages
+^^^^^^^^^^^^^
+
+Each stage saves a database and finds every object by query:
+
+- netlist: the comparison's cells and cuts, and the spare groups (written).
+- place: each new cell in the fill beside the cells it connects, each spare group in the
+  fill within a stated distance of its unit, and outside the strip's band under the
+  multiply array (x 125 to 275 um) for the crossbar, arbiter and pool groups. Only the fill
+  under a new cell is taken out, and the gap is filled again (not yet written).
+- clock: each new flop by a stub to the nearest leaf of its domain, except the leaves of
+  the load and store pin registers and of chain 10's head (not yet written).
+- scan: the new and spare flops into chains 10 and 11 at their nearest chain neighbours
+  (not yet written).
+- route and timing: the changed nets routed with every other wire held, then hold and
+  slew mended with buffers beside the path (not yet written).
+
+A trial on release 1.1's final top showed how the router treats a net that gains a pin.
+One SDFHx1 was hung on the leaf ``clknet_leaf_11_clk`` (26 sinks), with every other
+signal wire fixed, and routed incrementally. The leaf kept all 299 items of its old wire,
+and the router added 10 for the new branch, so the wire grew from 30.75 to 31.01 um. The
+new flop stood on a decap's site without regard to its neighbours, so its own pins were
+left with 10 violations, which the trial did not judge. A new clock sink can therefore get a
+stub with the leaf's wire held, as R12-1 asks.
+
+The next metal-only change of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.2's mask list took M5 to M7 and V4 to V6 because each changed net was routed
+anew as a whole. The trial above shows that the router keeps a net's wire when the net
+only gains a pin. In release 2.2 the changed nets of the start also lost pins at the cuts,
+which leaves part of the old wire dangling. The next metal change should therefore cut a
+pin by removing the dangling segment of the wire from the database before routing, leave
+the rest of the net's wire in place, and connect the new pin, so that the router adds only
+the branch. For release 2.2 that would have kept the start nets' upper-layer wires and
+left the mask list at the new branches' layers (M2 to M4 and V1 to V3, with M5 to M7 only
+where PARITY's two nets were moved up on purpose). The trimming step was not tried.
+
+Verification
+^^^^^^^^^^^^
+
+- Bench: the 1,125 MHz line's bench with ``grade/eco22_tb.patch``, which applies to it
+  without fuzz. ``make bench-r12`` passes 19 of 19 runs on release 1.2's RTL, ``make
+  bench-r12-on-r11`` sees both clear runs fail on release 1.1's RTL at a clear's first
+  edge, and ``make bench-r12-chain`` passes the chained run (sign-off's twelfth) on 1.2 and
+  sees it fail on 1.1.
+- Pin trace: ``make check-trace-r12`` compares release 1.2's RTL with release 1.1's in
+  every cycle of the 13 locked runs. Only the register test differs, in 72 cycles of ID
+  bit 0 and 290 cycles of CTRL bit 3. No event met a clear in these runs.
+- The weight port's spare entry: ``make proof-weight-port`` (see the design review).
