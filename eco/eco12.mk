@@ -97,3 +97,21 @@ r12-equiv-trial:
 	  ECO12_TRIAL_DEF=$(abspath $(R12_TRIAL))/6_final.def \
 	  $(LAYOUT_TOOL) -exit flow/scripts/eco12_trial_clocks.tcl > $(R12_TRIAL)/trial.log 2>&1 || { tail -5 $(R12_TRIAL)/trial.log; exit 1; }
 	signoff run signoff/sce_top_eco2.toml --only equiv -j $(SIGNOFF_THREADS) -D layout=$(R12_TRIAL) --out $(R12_TRIAL)/signoff
+
+# PLACEMENT STAGE
+# The new cells and spare groups into the start's fill; the crossbar's,
+# arbiter's and pool's groups keep out of the strip's band under the array.
+R12_BAND       := 125 275
+R12_BAND_UNITS := u_request u_response u_mac_arb u_pool
+R12_FILL_CELLS := $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+	DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+.PHONY: r12-place
+r12-place:
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_NETLIST_DB=$(abspath $(R12_LAYOUT))/eco12_1_netlist.odb \
+	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
+	  ECO12_BAND_LOW=$(word 1,$(R12_BAND)) ECO12_BAND_HIGH=$(word 2,$(R12_BAND)) ECO12_BAND_UNITS="$(R12_BAND_UNITS)" \
+	  ECO12_FILL_CELLS="$(R12_FILL_CELLS)" \
+	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_place.tcl > $(R12_LAYOUT)/logs/eco12_place.log 2>&1 \
+	  || { tail -5 $(R12_LAYOUT)/logs/eco12_place.log; exit 1; }
+	@grep -h 'FLW-2430\|DPL' $(R12_LAYOUT)/logs/eco12_place.log
