@@ -115,3 +115,17 @@ r12-place:
 	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_place.tcl > $(R12_LAYOUT)/logs/eco12_place.log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_place.log; exit 1; }
 	@grep -h 'FLW-2430\|DPL' $(R12_LAYOUT)/logs/eco12_place.log
+
+# CLOCK STAGE
+# Each new flop on the nearest free-running leaf of its domain, at most
+# R12_LEAF_NEW new sinks a leaf
+R12_LEAF_NEW := 4
+
+.PHONY: r12-clock
+r12-clock:
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_PLACE_DB=$(abspath $(R12_LAYOUT))/eco12_2_place.odb \
+	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
+	  ECO12_LEAF_NEW=$(R12_LEAF_NEW) \
+	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_clock.tcl > $(R12_LAYOUT)/logs/eco12_clock.log 2>&1 \
+	  || { tail -5 $(R12_LAYOUT)/logs/eco12_clock.log; exit 1; }
+	@grep -h 'FLW-2440' $(R12_LAYOUT)/logs/eco12_clock.log

@@ -142,12 +142,18 @@ foreach inst [$block getInsts] {
     lappend pending $inst
   }
 }
+# A register stands by its next-state logic, whose clock domain it shares,
+# rather than by the far loads of its output
 proc neighbour_mean { inst } {
   set xs {}
   set ys {}
+  set sequential [[$inst getMaster] isSequential]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$iterm getSigType] != "SIGNAL" || [llength [$net getITerms]] > 40 } {
+      continue
+    }
+    if { $sequential && [[$iterm getMTerm] getName] ne "D" } {
       continue
     }
     foreach other [$net getITerms] {
