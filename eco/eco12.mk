@@ -129,3 +129,13 @@ r12-clock:
 	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_clock.tcl > $(R12_LAYOUT)/logs/eco12_clock.log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_clock.log; exit 1; }
 	@grep -h 'FLW-2440' $(R12_LAYOUT)/logs/eco12_clock.log
+
+# SCAN STAGE
+.PHONY: r12-scan
+r12-scan:
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_CLOCK_DB=$(abspath $(R12_LAYOUT))/eco12_3_clock.odb \
+	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
+	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_scan.tcl > $(R12_LAYOUT)/logs/eco12_scan.log 2>&1 \
+	  || { tail -5 $(R12_LAYOUT)/logs/eco12_scan.log; exit 1; }
+	@grep -h 'FLW-2450' $(R12_LAYOUT)/logs/eco12_scan.log
+	@grep -h '^chain' $(R12_LAYOUT)/reports/eco12_scan.rpt
