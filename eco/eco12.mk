@@ -139,3 +139,17 @@ r12-scan:
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_scan.log; exit 1; }
 	@grep -h 'FLW-2450' $(R12_LAYOUT)/logs/eco12_scan.log
 	@grep -h '^chain' $(R12_LAYOUT)/reports/eco12_scan.rpt
+
+# ROUTING STAGE
+# The changed nets within the top's routing layers, every other wire fixed
+R12_NEW_REGISTERS := u_csr.ctrl[3]$$_DFFE_PP_ u_csr.w_data[3]$$_DFFE_PP_ u_status.clear_seen$$_DFF_P_
+
+.PHONY: r12-route
+r12-route:
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_SCAN_DB=$(abspath $(R12_LAYOUT))/eco12_4_scan.odb \
+	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
+	  ECO12_SIGNAL_LAYERS=M2-M7 ECO12_CLOCK_LAYERS=M2-M7 ECO12_LAYERS=M2-M7 \
+	  ECO12_NEW_REGISTERS='$(R12_NEW_REGISTERS)' \
+	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_route.tcl > $(R12_LAYOUT)/logs/eco12_route.log 2>&1 \
+	  || { tail -5 $(R12_LAYOUT)/logs/eco12_route.log; exit 1; }
+	@grep -h 'FLW-246' $(R12_LAYOUT)/logs/eco12_route.log
