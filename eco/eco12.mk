@@ -153,3 +153,26 @@ r12-route:
 	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_route.tcl > $(R12_LAYOUT)/logs/eco12_route.log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_route.log; exit 1; }
 	@grep -h 'FLW-246' $(R12_LAYOUT)/logs/eco12_route.log
+
+# FINAL STAGE
+# The flow's final report and GDS on the routed change, in a layout folder
+# that holds release 1.1's changed lane and the array beside the top
+r12_flow = LAYOUT_BUILD=$(R12)/layout LAYOUT_NETLIST_sce_top=$(R12_NETLIST)
+
+.PHONY: r12-final r12-orfs
+r12-final:
+	@for block in sce_lane sce_mac; do \
+	  source=$$( [ $$block = sce_lane ] && echo $(ECO_SCAN_LANE) || echo $(call layout_dir,sce_mac) ); \
+	  mkdir -p $(R12)/layout/$$block/abstract && cp $$source/6_final.gds $(R12)/layout/$$block/ && \
+	  cp $$source/abstract/* $(R12)/layout/$$block/abstract/ || exit 1; \
+	done
+	cp $(R12_LAYOUT)/eco12_5_route.odb $(R12_LAYOUT)/6_1_fill.odb
+	cp $(call layout_dir,sce_top)/6_final.sdc $(R12_LAYOUT)/6_1_fill.sdc
+	cp $(call layout_dir,sce_top)/6_final.sdc $(R12_LAYOUT)/6_final.sdc
+	cp $(call layout_dir,sce_top)/flow.sdc $(R12_LAYOUT)/flow.sdc
+	$(MAKE) --no-print-directory r12-orfs $(r12_flow) R12_ORFS_TARGETS='do-6_report do-gds' \
+	  > $(R12_LAYOUT)/logs/eco12_final.log 2>&1 || { tail -30 $(R12_LAYOUT)/logs/eco12_final.log; exit 1; }
+	@ls -la $(R12_LAYOUT)/6_final.def $(R12_LAYOUT)/6_final.gds
+
+r12-orfs:
+	$(call layout_orfs,sce_top,$(R12_ORFS_TARGETS))
