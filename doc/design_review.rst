@@ -522,17 +522,20 @@ them yet.
      - high
      - The pin registers' leaves and chain 10's head leaf take no new sink, and a new
        sink gets a stub with the leaf's wire held.
-     - Open. A trial showed the router keeping a leaf's whole wire and adding a
-       0.26 um branch (plan, *Layout stages*). The clock stage and the hold read at every
-       sink of each touched leaf are not written yet.
+     - Open. The clock stage keeps the excluded leaves free of new sinks (15 leaves,
+       record *Release 1.2*), and a trial showed the router keeping a leaf's whole wire
+       and adding a 0.26 um branch. The hold and slew read at every sink of each touched
+       leaf, and each domain's insertion and skew before and after, are not written yet.
    * - R12-2
      - The project's ECO stages delete unread start logic, re-place all fill and widen
        cells, so the frozen check's ``placement`` fails.
      - high
      - Unread start cells stay, fill leaves only under new cells, start cells change
        only by same-footprint swaps.
-     - Open. The netlist stage removes nothing (its nine cuts leave the old drivers in
-       place). The placement stage and the frozen check are not run yet.
+     - Open. The netlist stage removes nothing and the placement stage moves no start
+       cell; sign-off's frozen check passed its ``placement`` item on run ``r12-first``
+       and failed ``clock_tree`` on the 26 new sinks, which the configuration does not
+       except yet.
    * - R12-3
      - Eighteen runs in sign-off's bench, which takes twelve.
      - moderate
@@ -554,8 +557,10 @@ them yet.
      - moderate
      - Groups go by query into fill within a stated distance of their unit, those three
        outside the band.
-     - Open. The groups are made by the netlist stage (11 groups, 115 gates, 23 flops);
-       their placement is not written yet.
+     - Open. The placement stage puts the three groups outside the band, 14.7 to 72.4 um
+       from their units, the others within 0.8 um (record *Release 1.2*). The nets that
+       the router moved beside new cells (63) are counted but not yet listed with their
+       reasons.
    * - F12-1
      - Release 2.2's mutant check left ``sce_skid.sv`` line 53 (the weight port's
        spare data) alive.

@@ -868,19 +868,31 @@ search now follows the tree to the load channel's registers.
 Layout stages
 ^^^^^^^^^^^^^
 
-Each stage saves a database and finds every object by query:
+Each stage saves a database and finds every object by query (``make r12-netlist
+r12-place r12-clock r12-scan r12-route r12-final``, run on 24 December):
 
-- netlist: the comparison's cells and cuts, and the spare groups (written).
-- place: each new cell in the fill beside the cells it connects, each spare group in the
-  fill within a stated distance of its unit, and outside the strip's band under the
-  multiply array (x 125 to 275 um) for the crossbar, arbiter and pool groups. Only the fill
-  under a new cell is taken out, and the gap is filled again (not yet written).
-- clock: each new flop by a stub to the nearest leaf of its domain, except the leaves of
-  the load and store pin registers and of chain 10's head (not yet written).
-- scan: the new and spare flops into chains 10 and 11 at their nearest chain neighbours
-  (not yet written).
-- route and timing: the changed nets routed with every other wire held, then hold and
-  slew mended with buffers beside the path (not yet written).
+- netlist: the comparison's cells and cuts, and the spare groups.
+- place: each new cell in the fill at the mean of its placed neighbours (88 cells, each
+  within 0.9 um of that mean), a new register by its next-state logic so that it stands
+  in its clock domain's region, and each spare group at its unit's central cell. The
+  request, response, arbiter and pool groups keep out of the strip's band under the
+  multiply array (x 125 to 275 um) and stand 14.7 to 72.4 um from their units, the other
+  seven within 0.8 um. Only the fill under a new cell is taken out (280 cells) and the
+  gaps are filled again (445 cells); no start cell moves.
+- clock: each of the 26 new flops on the nearest free-running leaf of its domain, at most
+  four new sinks a leaf (15 leaves touched, stubs of 0.4 to 10.6 um). The leaves of the
+  load and store pin registers and of chain 10's head take none (15 leaves excluded).
+- scan: the new flops between the two chain neighbours where each adds the least wire.
+  Traced from the netlist, chain 10 goes from 3,234 flops (true at the port) to 3,256
+  (true) and chain 11 from 67 (inverted) to 71 (inverted); the scan check of the final
+  netlist has not been run yet.
+- route: the 280 nets that the change touched, with the clock tree's other wires fixed,
+  and no routing violation left. With every signal wire fixed, the router found no
+  access to seven pins of new cells that stand under neighbours' wires, so other signal
+  wires are left free. Against the start, 343 nets changed, the 63 beyond the change's
+  own moved by the router beside new cells; the reason for each is not yet recorded.
+- final: the flow's final report and GDS.
+- timing repair of hold and slew beside the changed paths: not written.
 
 A trial on release 1.1's final top showed how the router treats a net that gains a pin.
 One SDFHx1 was hung on the leaf ``clknet_leaf_11_clk`` (26 sinks), with every other

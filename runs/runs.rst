@@ -484,3 +484,14 @@ something are beside this file.
      - 0
      - 52.5%, 55.1% (floorplan)
      - ``release-2.2.rst``
+   * - r12-first
+     - beb0e75
+     - sce_top (release 1.2, in progress)
+     - first layout of the functional change; --only equiv,frozen,placement,routing,slack,clocks,electrical; FAIL (frozen clock_tree, slew, port buffers, hold, setup)
+     - -5.3
+     - -5.3
+     - -112 (SS), -90.3 (FF)
+     - 0
+     - 0 (router); deck not run
+     - unchanged
+     - ``eco-1.2.rst``
