@@ -72,6 +72,12 @@ r12_spares = UNIT_SPARE_GATES="$(call r12_grade_spare,GATES)" UNIT_SPARE_TIE=$(c
 	UNIT_SPARE_SUBUNITS="u_xbar?u_request u_xbar?u_response" \
 	UNIT_SPARE_SKIP="u_core_reset?* u_control_reset?* u_load_port?pin_*"
 
+# Hold delays from the misses at FF and SS of runs r12-first and r12-second:
+# input, buffers
+R12_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+R12_HOLD_DELAYS := u_status.clear_seen$$_DFF_P_/D 9 u_status.sticky[3]$$_DFF_P_/D 6 \
+	u_status.sticky[0]$$_DFF_P_/D 1 u_csr.w_data[3]$$_DFFE_PP_/D 1
+
 .PHONY: r12-netlist
 r12-netlist: $(R12_NETLIST)
 	@rm -rf $(R12_LAYOUT) && mkdir -p $(R12_LAYOUT)/reports $(R12_LAYOUT)/logs
@@ -79,7 +85,8 @@ r12-netlist: $(R12_NETLIST)
 	  --registers $(foreach pattern,$(R12_CHANGED),'$(pattern)') | tee $(R12_LAYOUT)/reports/eco12_compare.txt | cut -c1-200
 	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_START=$(abspath $(R12_START))/6_final.odb ECO12_SCRIPTS=$(abspath flow/scripts) \
 	  ECO12_CHANGES=$(abspath $(R12_LAYOUT))/eco12_changes.tcl REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports \
-	  RESULTS_DIR=$(abspath $(R12_LAYOUT)) $(r12_spares) \
+	  RESULTS_DIR=$(abspath $(R12_LAYOUT)) $(r12_spares) ECO12_HOLD_DELAYS='$(R12_HOLD_DELAYS)' \
+	  ECO12_HOLD_BUFFER=$(R12_HOLD_BUFFER) \
 	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_netlist.tcl > $(R12_LAYOUT)/logs/eco12_netlist.log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_netlist.log; exit 1; }
 	@grep -h 'FLW-2410' $(R12_LAYOUT)/logs/eco12_netlist.log

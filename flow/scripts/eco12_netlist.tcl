@@ -56,7 +56,16 @@ proc source_net { source } {
       return [net_at [inst_named $name] $pin]
     }
     port {
-      return [[$block findBTerm $name] getNet]
+      # past the start's input buffer, as every start cell reads the port
+      set net [[$block findBTerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [is_buffer [$iterm getInst]] } {
+          return [net_at [$iterm getInst] Y]
+        }
+      }
+      # a port that the start did not read gets an input buffer of its own
+      return [new_gate BUFx2_ASAP7_75t_R eco12_input_[regsub -all {[^A-Za-z0-9]+} $name _] [list A $net] \
+        "input buffer of $name"]
     }
   }
   utl::error FLW 2402 "unknown source $source"
@@ -196,8 +205,8 @@ if { [llength $loads] == 0 } {
 set sticky4 [inst_named {u_status.sticky[4]$_DFF_P_}]
 set parity_n [net_at $sticky4 QN]
 set ctrl3_n [net_at [inst_named {u_csr.ctrl[3]$_DFFE_PP_}] QN]
-set ctrl0_p [new_gate INVx1_ASAP7_75t_L eco12_ctrl_enable [list A [net_at $ctrl0 QN]] "ctrl\[0\] for the load channel's enable"]
-set enable_n [new_gate OAI21x1_ASAP7_75t_L eco12_load_enable_n [list A1 $ctrl3_n A2 $parity_n B $ctrl0_p] \
+set ctrl0_p [new_gate INVx1_ASAP7_75t_SL eco12_ctrl_enable [list A [net_at $ctrl0 QN]] "ctrl\[0\] for the load channel's enable"]
+set enable_n [new_gate OAI21x1_ASAP7_75t_SL eco12_load_enable_n [list A1 $ctrl3_n A2 $parity_n B $ctrl0_p] \
   "load channel enable, inverted"]
 set enable_p NULL
 foreach load $loads {
@@ -206,10 +215,24 @@ foreach load $loads {
     cut_pin $inst $pin $enable_n "load channel enable, inverted"
   } else {
     if { $enable_p == "NULL" } {
-      set enable_p [new_gate INVx1_ASAP7_75t_L eco12_load_enable [list A $enable_n] "load channel enable"]
+      set enable_p [new_gate INVx2_ASAP7_75t_SL eco12_load_enable [list A $enable_n] "load channel enable"]
     }
     cut_pin $inst $pin $enable_p "load channel enable"
   }
+}
+
+# HOLD DELAYS
+# Inputs that the first layout of the change found short of hold take a chain
+# of buffers in front of them: pin and count, from ECO12_HOLD_DELAYS
+foreach {pin count} $::env(ECO12_HOLD_DELAYS) {
+  lassign [split $pin /] inst_name pin_name
+  set inst [inst_named $inst_name]
+  set net [net_at $inst $pin_name]
+  for { set index 0 } { $index < $count } { incr index } {
+    set net [new_gate $::env(ECO12_HOLD_BUFFER) eco12_hold_[regsub -all {[^A-Za-z0-9]+} $inst_name _]_$index \
+      [list A $net] "hold delay of $inst_name/$pin_name"]
+  }
+  cut_pin $inst $pin_name $net "hold delay"
 }
 
 # SPARE GROUPS
