@@ -75,8 +75,9 @@ r12_spares = UNIT_SPARE_GATES="$(call r12_grade_spare,GATES)" UNIT_SPARE_TIE=$(c
 # Hold delays from the misses at FF and SS of runs r12-first and r12-second:
 # input, buffers
 R12_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+R12_TAP_BUFFER  := BUFx4_ASAP7_75t_R
 R12_HOLD_DELAYS := u_status.clear_seen$$_DFF_P_/D 9 u_status.sticky[3]$$_DFF_P_/D 6 \
-	u_status.sticky[0]$$_DFF_P_/D 1 u_csr.w_data[3]$$_DFFE_PP_/D 1
+	u_status.sticky[0]$$_DFF_P_/D 1 u_status.sticky[1]$$_DFF_P_/D 1 u_csr.w_data[3]$$_DFFE_PP_/D 1
 
 .PHONY: r12-netlist
 r12-netlist: $(R12_NETLIST)
@@ -86,7 +87,7 @@ r12-netlist: $(R12_NETLIST)
 	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_START=$(abspath $(R12_START))/6_final.odb ECO12_SCRIPTS=$(abspath flow/scripts) \
 	  ECO12_CHANGES=$(abspath $(R12_LAYOUT))/eco12_changes.tcl REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports \
 	  RESULTS_DIR=$(abspath $(R12_LAYOUT)) $(r12_spares) ECO12_HOLD_DELAYS='$(R12_HOLD_DELAYS)' \
-	  ECO12_HOLD_BUFFER=$(R12_HOLD_BUFFER) \
+	  ECO12_HOLD_BUFFER=$(R12_HOLD_BUFFER) ECO12_TAP_BUFFER=$(R12_TAP_BUFFER) \
 	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_netlist.tcl > $(R12_LAYOUT)/logs/eco12_netlist.log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_netlist.log; exit 1; }
 	@grep -h 'FLW-2410' $(R12_LAYOUT)/logs/eco12_netlist.log
@@ -142,6 +143,7 @@ r12-clock:
 r12-scan:
 	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_CLOCK_DB=$(abspath $(R12_LAYOUT))/eco12_3_clock.odb \
 	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
+	  ECO12_LEAF_PENALTY=20 \
 	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_scan.tcl > $(R12_LAYOUT)/logs/eco12_scan.log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_scan.log; exit 1; }
 	@grep -h 'FLW-2450' $(R12_LAYOUT)/logs/eco12_scan.log

@@ -101,6 +101,8 @@ reason = "each channel's sign bit is 0 after ReLU, so the array's timing view gi
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.ctrl[3]$_DFFE_PP_", "u_csr.w_data[3]$_DFFE_PP_", "u_status.clear_seen$_DFF_P_", "spare_u_*_flop_*"]
+reason = "the change's three registers and the spare groups' flops are the clock tree's new sinks, each on a leaf of its domain by a stub with the leaf's wire kept"
 
 # Flip-chip bump feed points on the M9 straps, written by make sce_top-bumps
 [power]

@@ -221,6 +221,29 @@ foreach load $loads {
   }
 }
 
+# TAPS
+# A start net that feeds gates of the comparison gives them a buffer of their
+# own, so that the start's driver keeps its load and slew and the new wire
+# is driven by the buffer
+set taps 0
+foreach net [$block getNets] {
+  if { [string match eco12_* [$net getName]] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set new_loads [lmap iterm [$net getITerms] {
+    expr { [$iterm isInputSignal] && [regexp {^eco12_[0-9]+$} [[$iterm getInst] getName]] ? $iterm : [continue] }
+  }]
+  if { ![llength $new_loads] } {
+    continue
+  }
+  set tap [new_gate $::env(ECO12_TAP_BUFFER) eco12_tap_$taps [list A $net] "buffer of [$net getName] for the change's gates"]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  incr taps
+}
+
 # HOLD DELAYS
 # Inputs that the first layout of the change found short of hold take a chain
 # of buffers in front of them: pin and count, from ECO12_HOLD_DELAYS

@@ -62,7 +62,8 @@ foreach index {10 11} {
 
 # STITCHING
 # A new flop is one whose SI is open. It takes the SI net of the flop after
-# it, which then takes the new flop's QN.
+# it, which then takes the new flop's QN. A link to a flop on another leaf
+# counts ECO12_LEAF_PENALTY um more.
 set stitched 0
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
@@ -77,6 +78,10 @@ foreach inst [$block getInsts] {
     set before [lindex $flops [expr { $position - 1 }]]
     set after [lindex $flops $position]
     set added [expr { [distance $before $inst] + [distance $inst $after] - [distance $before $after] }]
+    # a link between leaves carries their skew into the shift's hold
+    if { [net_at $after CLK] != [net_at $inst CLK] } {
+      set added [expr { $added + $::env(ECO12_LEAF_PENALTY) * $::dbu }]
+    }
     if { ![llength $best] || $added < [lindex $best 0] } {
       set best [list $added $position]
     }
