@@ -532,10 +532,9 @@ them yet.
      - high
      - Unread start cells stay, fill leaves only under new cells, start cells change
        only by same-footprint swaps.
-     - Open. The netlist stage removes nothing and the placement stage moves no start
-       cell; sign-off's frozen check passed its ``placement`` item on run ``r12-first``
-       and failed ``clock_tree`` on the 26 new sinks, which the configuration does not
-       except yet.
+     - Sign-off's frozen check with ``placement`` kept: 7 of 7 items pass on run
+       ``r12-sixth``, with the 26 new clock sinks excepted by name and reason. The whole
+       sign-off has not been run.
    * - R12-3
      - Eighteen runs in sign-off's bench, which takes twelve.
      - moderate

@@ -892,7 +892,17 @@ r12-place r12-clock r12-scan r12-route r12-final``, run on 24 December):
   wires are left free. Against the start, 343 nets changed, the 63 beyond the change's
   own moved by the router beside new cells; the reason for each is not yet recorded.
 - final: the flow's final report and GDS.
-- timing repair of hold and slew beside the changed paths: not written.
+
+These are the figures of the first layout (run ``r12-first``). Its partial sign-off failed
+on slew, hold, setup, port buffers and the frozen clock tree, and the fixes went into the
+stages, not into a repair on the routed database (record *Release 1.2*): a BUFx4 for each
+start net that feeds the comparison's gates (85), hold buffers in front of ``clear_seen``
+and four other registers (18), an input buffer for ``s_axi_wdata[3]``, new flops stitched
+beside chain flops of their own leaf, and the frozen check's exception of the 26 new
+sinks. The sixth layout (run ``r12-sixth``, 354 cells added, 440 nets changed) passes
+equivalence, frozen, placement, electrical, slack (+16.2 ps setup, +1.0 ps hold), clocks
+and routing. A repair stage on the routed database for what the whole sign-off finds is
+not written.
 
 A trial on release 1.1's final top showed how the router treats a net that gains a pin.
 One SDFHx1 was hung on the leaf ``clknet_leaf_11_clk`` (26 sinks), with every other

@@ -1,11 +1,11 @@
-Release 1.2: first layout of the change (run ``r12-first``)
-===========================================================
+Release 1.2: layouts of the change (runs ``r12-first`` to ``r12-sixth``)
+=========================================================================
 
-Release 1.2 is in progress. This record holds the first layout of the change on release
-1.1's final top and the first partial sign-off of it. Nothing here is signed off.
+Release 1.2 is in progress. This record holds the layouts of the change on release 1.1's
+final top and the partial sign-offs that judged them. Nothing here is signed off.
 
-Stages
-------
+First layout
+------------
 
 ``make r12-netlist r12-place r12-clock r12-scan r12-route r12-final`` on 24 December, each
 from the database of the one before (plan, *Release 1.2*, section Layout stages):
@@ -26,8 +26,8 @@ route                   280 nets routed, no violation; 343 nets changed against 
 final                   DEF, netlist, SPEF, GDS
 ======================= ===================================================================
 
-First sign-off
---------------
+First sign-off (run ``r12-first``)
+----------------------------------
 
 ``signoff run signoff/sce_top_eco2.toml --only
 equiv,frozen,placement,routing,slack,clocks,electrical -j 8 --out build/signoff/r12-first``
@@ -70,3 +70,62 @@ What the failures mean and what comes next:
   macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
   exceptions, levels, goals, faults, record. The project's checks (scan of the final netlist,
   reset, flat timing, IR) were not run on the change.
+
+Fixes and the sixth layout
+--------------------------
+
+Each fix went into the stages and the whole chain of stages was run again:
+
+================ ================================================================= =====================================
+Run              Change                                                            Result
+================ ================================================================= =====================================
+``r12-second``   hold buffers (BUFx2) in front of ``clear_seen`` (6), sticky bit 3  hold -32.1 ps at FF; 1 port
+                 (3), sticky bit 0 and ``w_data[3]`` (1 each); ports read past the  unbuffered (``s_axi_wdata[3]``)
+                 start's input buffer
+``r12-third``    9 and 6 hold buffers; an input buffer for ``s_axi_wdata[3]``,     hold -0.03 ps (one scan link);
+                 which the start did not read; the enable's gates in SLVT           setup -5.0 ps; slew at 32 pins
+``r12-fourth``   a BUFx4 for each start net that feeds the comparison's gates      electrical PASS, setup +13.6 ps,
+                 (85), so that start drivers keep their load                        hold -0.5 ps (scan link)
+``r12-fifth``    new flops stitched beside a chain flop of their own leaf where    frozen PASS; hold -3.5 ps at
+                 possible (20 um penalty otherwise); the frozen check excepts the   sticky bit 1
+                 26 new sinks by name with the reason
+``r12-sixth``    one hold buffer at sticky bit 1                                    all seven checks run PASS
+================ ================================================================= =====================================
+
+``signoff run signoff/sce_top_eco2.toml --only
+equiv,frozen,placement,slack,electrical,clocks,routing -j 8 --out build/signoff/r12-sixth``::
+
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  frozen       7 of 7 items passed, 64 s
+    PASS  electrical   13 of 13 items passed, 70 s
+    PASS  slack        36 of 36 items passed, 70 s
+    PASS  clocks       16 of 16 items passed, 137 s
+    PASS  routing      6 of 6 items passed, 228 s
+    figures: ... setup_slack_ns=0.016162 hold_slack_ns=0.001017
+    SIGNOFF PARTIAL sce_top_eco2 (not signed off): 7 passed
+
+Cells added in the sixth layout (354):
+
+================================= ======
+Cells                             Count
+================================= ======
+registers of the change           3
+gates of the comparison           82
+load channel's enable             3
+input buffers                     2
+buffers of start nets (taps)      85
+hold buffers                      18
+spare gates, flops, ties          115, 23, 23
+================================= ======
+
+The comparison's gates include copies of the two reset bypass gates (``u_core_reset`` and
+``u_control_reset``), which the comparison did not match to the start's, so the sticky bits'
+and ``clear_seen``'s reset comes through the copies. The equivalence check passes with them;
+the four-state reset check has not been run on the change. The hold margin of +1.0 ps is
+thin. Against the start's DEF (``scripts/eco22_record.py``), 1,024 cells were added and 389
+fill cells removed with no start cell changed, and 440 nets changed on M2 to M7: the 388
+that the routing stage routed and 52 neighbours that the router moved, which are not yet
+listed with their reasons. The whole sign-off of the sixth layout, the project's checks on it (scan of
+the final netlist, reset, flat timing, IR), the clock figures that R12-1 asks for and the
+pictures have not been run or made.

@@ -495,3 +495,14 @@ something are beside this file.
      - 0 (router); deck not run
      - unchanged
      - ``eco-1.2.rst``
+   * - r12-sixth
+     - 95a2999
+     - sce_top (release 1.2, in progress)
+     - sixth layout of the functional change; --only equiv,frozen,placement,slack,electrical,clocks,routing; all seven PASS, not signed off
+     - +16.2
+     - 0
+     - +1.0
+     - 0
+     - 0 (router); deck not run
+     - unchanged
+     - ``eco-1.2.rst``
