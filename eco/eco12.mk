@@ -185,3 +185,19 @@ r12-final:
 
 r12-orfs:
 	$(call layout_orfs,sce_top,$(R12_ORFS_TARGETS))
+
+# PICTURE OF THE CHANGE
+# The changed nets alone over the cells of the strip, from a comparison of the
+# changed top's DEF with the start's
+R12_IMAGE_AREA := 0 0 415 50
+
+.PHONY: r12-image r12-view
+r12-image:
+	-python3 scripts/eco22_record.py --changed-def $(R12)/changed.def $(R12_START)/6_final.def \
+	  $(R12_LAYOUT)/6_final.def > $(R12_LAYOUT)/reports/eco12_compare_def.txt
+	ECO22_CHANGED_DEF=$(abspath $(R12))/changed.def ECO22_IMAGE=$(abspath $(R12))/sce_top_1.2_change.png \
+	ECO22_IMAGE_AREA="$(R12_IMAGE_AREA)" \
+	$(MAKE) --no-print-directory r12-view $(r12_flow) R12_VIEW_SCRIPT=flow/scripts/eco22_image.tcl R12_VIEW_LOG=eco12_image
+
+r12-view:
+	$(call layout_view,sce_top,$(R12_VIEW_SCRIPT),$(R12_VIEW_LOG))

@@ -105,6 +105,13 @@ equiv,frozen,placement,slack,electrical,clocks,routing -j 8 --out build/signoff/
     figures: ... setup_slack_ns=0.016162 hold_slack_ns=0.001017
     SIGNOFF PARTIAL sce_top_eco2 (not signed off): 7 passed
 
+.. image:: img/sce_top_1.2_change.png
+   :width: 100%
+
+The 440 changed nets of the sixth layout (run ``r12-sixth``) over the strip's cells, x 0 to
+415 um and y 0 to 50 um (``make r12-image``): the register file at the left, the status
+unit, load port and loader in the middle.
+
 Cells added in the sixth layout (354):
 
 ================================= ======
