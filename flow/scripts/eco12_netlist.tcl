@@ -345,6 +345,9 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $listing
 close $report
+# the database keeps no connection rules, so the supplies are named again
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 utl::info FLW 2410 "[llength $added] cells added, [dict size $changed] nets changed"
 write_db $::env(RESULTS_DIR)/eco12_1_netlist.odb

@@ -266,6 +266,9 @@ set before [llength [$block getInsts]]
 filler_placement -prefix ECO12_FILL_ $::env(ECO12_FILL_CELLS)
 puts $report "fill added: [expr { [llength [$block getInsts]] - $before }]"
 close $report
+# the database keeps no connection rules, so the supplies are named again
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 utl::info FLW 2430 "[llength $removed] fill cells taken out, [expr { [llength [$block getInsts]] - $before }] put back"

@@ -68,6 +68,9 @@ close $check
 foreach net $fixed {
   $net setWireType ROUTED
 }
+# the database keeps no connection rules, so the supplies are named again
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 write_db $::env(RESULTS_DIR)/eco12_5_route.odb
 write_def $::env(RESULTS_DIR)/eco12_5_route.def
