@@ -90,6 +90,9 @@ Run              Change                                                         
                  possible (20 um penalty otherwise); the frozen check excepts the   sticky bit 1
                  26 new sinks by name with the reason
 ``r12-sixth``    one hold buffer at sticky bit 1                                    all seven checks run PASS
+``r12-seventh``  the stages name the supply connections before connecting, since   grid PASS (it had found the 1,024
+                 the database keeps none                                            added cells' supply pins on no
+                                                                                    net); equiv, slack as before
 ================ ================================================================= =====================================
 
 ``signoff run signoff/sce_top_eco2.toml --only

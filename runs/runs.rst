@@ -506,3 +506,14 @@ something are beside this file.
      - 0 (router); deck not run
      - unchanged
      - ``eco-1.2.rst``
+   * - r12-seventh
+     - 3b2b912
+     - sce_top (release 1.2, in progress)
+     - supplies of the added cells connected; --only grid,equiv,slack; all three PASS, not signed off
+     - +16.2
+     - 0
+     - +1.0
+     - 0
+     - not run
+     - unchanged
+     - ``eco-1.2.rst``
