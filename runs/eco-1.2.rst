@@ -139,3 +139,25 @@ that the routing stage routed and 52 neighbours that the router moved, which are
 listed with their reasons. The whole sign-off of the sixth layout, the project's checks on it (scan of
 the final netlist, reset, flat timing, IR), the clock figures that R12-1 asks for and the
 pictures have not been run or made.
+
+Whole sign-off of the seventh layout
+------------------------------------
+
+``signoff run signoff/sce_top_eco2.toml -j 8`` on commit ``d5a6784`` (run ``r12-whole``,
+started 15:43 UTC). Its checks as they ended::
+
+    PASS lock, placement, size, structure, parasitics, electrical, slack, frozen, crossings,
+         equiv, corners, design, grid, rtl, bench (16 of 16), macros, clocks, constrained,
+         exceptions, sdc, coverage, routing, gatesim, lvs, mutants (2 of 2)
+    N/A  rebuilt, antenna
+    ERROR power        0 of 1 items passed, 505 s
+            error run: macro.report: there is no file build/signoff/sce_lane_eco/report.json
+    ERROR ir           0 of 1 items passed, 505 s
+            error run: macro.report: there is no file build/signoff/sce_lane_eco/report.json
+
+- power and ir read the lane's own sign-off report, release 1.1's ``sce_lane_eco`` run,
+  which this build folder did not hold. ``make signoff`` runs that configuration first;
+  here it was not run, so neither check was judged.
+- The mutant check's survivors are release 1.1's known ones (``lane_port.sv`` line 23 and
+  ``lane_probe.sv`` line 651); none is in the change.
+- drc had not ended when this record was written; its verdict is not recorded here.

@@ -517,3 +517,14 @@ something are beside this file.
      - not run
      - unchanged
      - ``eco-1.2.rst``
+   * - r12-whole
+     - d5a6784
+     - sce_top (release 1.2, in progress)
+     - whole sign-off of sce_top_eco2; every check that ended passed but power and ir (the lane's sign-off report missing); drc not ended when recorded
+     - +16.2
+     - 0
+     - +1.0
+     - 0
+     - not ended
+     - unchanged
+     - ``eco-1.2.rst``
