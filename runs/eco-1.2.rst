@@ -160,4 +160,8 @@ started 15:43 UTC). Its checks as they ended::
   here it was not run, so neither check was judged.
 - The mutant check's survivors are release 1.1's known ones (``lane_port.sv`` line 23 and
   ``lane_probe.sv`` line 651); none is in the change.
-- drc had not ended when this record was written; its verdict is not recorded here.
+- drc then passed (3 of 3 items, 2,125 s). The run ended ``SIGNOFF FAIL sce_top_eco2 (not
+  signed off): 27 passed; failed: power, ir, levels, record``. levels also reads the lane's
+  report, and record needs a row of this configuration in ``runs/signoff.csv``, which only a
+  ``--record`` run writes. Figures: bench 20.66 cycles per voxel, 11,204 synthesized cells,
+  setup +16.2 ps, hold +1.0 ps.

@@ -520,11 +520,11 @@ something are beside this file.
    * - r12-whole
      - d5a6784
      - sce_top (release 1.2, in progress)
-     - whole sign-off of sce_top_eco2; every check that ended passed but power and ir (the lane's sign-off report missing); drc not ended when recorded
+     - whole sign-off of sce_top_eco2, FAIL: 27 passed; power, ir and levels could not read the lane's sign-off report, record has no row yet
      - +16.2
      - 0
      - +1.0
      - 0
-     - not ended
+     - 0 (deck)
      - unchanged
      - ``eco-1.2.rst``
