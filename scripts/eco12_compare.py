@@ -3,10 +3,10 @@
 
 Every net of the synthesis is matched, from the registers, ports and partition pins forward,
 to a net of the start that computes the same function: a gate matches a start gate of the
-same function whose inputs match, with buffers of the start seen through. A gate that differs
-from a start gate in one input only rewires that gate's pin; any other gate is new. Each
-register, output port and partition input whose function changed then takes its new net.
-Writes the edits as Tcl commands for the netlist stage and a summary on stdout.
+same function whose inputs match, with buffers and inverter pairs of the start seen through.
+The gates that the named registers' next states need and that match no start gate are new,
+and each named register whose next state changed takes its new net. Writes the edits as Tcl
+commands for the netlist stage and a summary on stdout.
 """
 import argparse
 import fnmatch
@@ -70,18 +70,10 @@ class Netlist:
                 if pin in OUTPUT_PINS:
                     self.driver[net] = (name, pin)
         self.macro_driver = {}
-        self.macro_sinks = []
         for name, (master, pins) in self.macros.items():
             for pin, net in pins.items():
-                if net in self.driver or net in self.inputs:
-                    self.macro_sinks.append((name, pin, net))
-                else:
+                if net not in self.driver and net not in self.inputs:
                     self.macro_driver[net] = (name, pin)
-        self.loads = defaultdict(list)
-        for name, (master, pins) in self.cells.items():
-            for pin, net in pins.items():
-                if pin not in OUTPUT_PINS:
-                    self.loads[net].append((name, pin))
 
     def is_register(self, name):
         return function(self.cells[name][0]) in ("DFFHQN", "SDFH", "DFFHQ", "SDFL")
@@ -143,26 +135,17 @@ def main():
         return {pin: net for pin, net in pins.items() if pin not in OUTPUT_PINS}
 
     index = {}
-    masked = {}
-    start_gates = {}
     for name, (master, pins) in start.cells.items():
         if start.is_register(name) or function(master) in ("BUF", "TIELO", "TIEHI", "ICG"):
             continue
         inputs = {pin: root(net) for pin, net in gate_inputs(start, name).items()}
-        start_gates[name] = inputs
         index.setdefault(key_of(master, inputs), []).append(name)
-        if "Y" in pins and len(inputs) > 1:
-            for pin in inputs:
-                masked.setdefault((pin, key_of(master, dict(inputs, **{pin: "@"}))), []).append(name)
 
     # BOUNDARY: registers by name, ports, partition outputs, ties
     mapped = {}
     for net in target.inputs:
         if net in start.inputs:
             mapped[net] = ("start", root(net))
-    for net, (name, pin) in target.macro_driver.items():
-        for start_net, (start_name, start_pin) in start.macro_driver.items():
-            pass
     macro_out = {(name, pin): net for net, (name, pin) in start.macro_driver.items()}
     for net, key in target.macro_driver.items():
         if key in macro_out:
@@ -188,8 +171,6 @@ def main():
     for value in mapped.values():
         used_start[value] = True
     new_gates = []
-    rewires = []
-    rewired_gates = set()
     pending = [name for name, (master, pins) in target.cells.items()
                if not target.is_register(name) and function(master) not in ("TIELO", "TIEHI", "ICG")]
     changed = True
@@ -223,28 +204,9 @@ def main():
                         mapped[net] = ("start", start.cells[gate][1][pin])
                         used_start[mapped[net]] = True
                     continue
-            # one input new: rewire a start gate whose other inputs agree
-            fresh = [pin for pin, net in inputs.items() if mapped[net][0] == "new"]
-            rewired = False
-            if False:
-                pin = fresh[0]
-                others = {p: mapped[n][1] for p, n in inputs.items() if p != pin}
-                for gate in masked.get((pin, key_of(master, dict(others, **{pin: "@"}))), []):
-                    gate_inputs_start = start_gates[gate]
-                    if ("start", start.cells[gate][1]["Y"]) in used_start or gate in rewired_gates:
-                        continue
-                    rewires.append((gate, pin, mapped[inputs[pin]]))
-                    rewired_gates.add(gate)
-                    mapped[output] = ("start", start.cells[gate][1]["Y"])
-                    used_start[mapped[output]] = True
-                    gate_key = key_of(start.cells[gate][0], gate_inputs_start)
-                    index[gate_key] = [other for other in index.get(gate_key, []) if other != gate]
-                    rewired = True
-                    break
-            if not rewired:
-                new_gates.append(name)
-                for pin, net in outputs.items():
-                    mapped[net] = ("new", f"eco12_{name.strip('_')}/{pin}")
+            new_gates.append(name)
+            for pin, net in outputs.items():
+                mapped[net] = ("new", f"eco12_{name.strip('_')}/{pin}")
         pending = waiting
     if pending:
         sys.exit(f"{len(pending)} gates of the synthesis never had their inputs matched, first {pending[0]}")
@@ -297,13 +259,10 @@ def main():
         for name in sorted(new_flops):
             master, pins = target.cells[name]
             out.write("eco_connect {%s} D %s\n" % (name, source(mapped[pins["D"]])))
-        for gate, pin, value in rewires:
-            out.write("eco_cut {%s} %s %s rewire\n" % (gate, pin, source(value)))
         for name, pin, value in cuts:
             out.write("eco_cut {%s} %s %s sink\n" % (name, pin, source(value)))
     print(f"new registers {len(new_flops)}: {' '.join(sorted(new_flops))}")
     print(f"new gates {len(new_gates)}")
-    print(f"rewired pins {len(rewires)}")
     print(f"sinks changed {len(cuts)}: " + " ".join(f"{name}/{pin}" for name, pin, value in cuts))
 
 
