@@ -58,12 +58,21 @@ proof-weight-port: $(R12_RTL)/.patched
 # NETLIST STAGE
 # The comparison of release 1.1's final top with the changed RTL's synthesis
 # for the registers whose next state changes, then the stage that makes those
-# edits and the spare groups on the routed start. The later stages (place,
-# clock, scan, route, timing) are not written yet.
+# edits and the spare groups on the routed start
 R12_LAYOUT  := $(R12)/layout/sce_top
 R12_START   := $(ECO_SCAN_BUILD)/sce_top
 R12_CHANGED := u_csr.ctrl[[]3]* u_csr.w_data[[]3]* u_status.clear_seen* u_status.sticky[[]*]* \
 	u_csr.s_axi_rdata[[]0]* u_csr.s_axi_rdata[[]3]*
+
+# One layout stage: $(1) the stage's name in flow/scripts/eco12_$(1).tcl and
+# its log, $(2) its own settings, $(3) the log lines to show
+define r12_stage
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_SCRIPTS=$(abspath flow/scripts) \
+	  REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) $(2) \
+	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_$(1).tcl > $(R12_LAYOUT)/logs/eco12_$(1).log 2>&1 \
+	  || { tail -5 $(R12_LAYOUT)/logs/eco12_$(1).log; exit 1; }
+	@grep -h '$(3)' $(R12_LAYOUT)/logs/eco12_$(1).log
+endef
 
 # The spare groups take the grade top's kinds and sizes from its settings
 r12_grade_spare = $(shell sed -n 's/^export UNIT_SPARE_$(1) *= *//p' flow/grade_spares.mk)
@@ -84,13 +93,9 @@ r12-netlist: $(R12_NETLIST)
 	@rm -rf $(R12_LAYOUT) && mkdir -p $(R12_LAYOUT)/reports $(R12_LAYOUT)/logs
 	python3 scripts/eco12_compare.py $(R12_START)/6_final.v $(R12_NETLIST) --tcl $(R12_LAYOUT)/eco12_changes.tcl \
 	  --registers $(foreach pattern,$(R12_CHANGED),'$(pattern)') | tee $(R12_LAYOUT)/reports/eco12_compare.txt | cut -c1-200
-	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_START=$(abspath $(R12_START))/6_final.odb ECO12_SCRIPTS=$(abspath flow/scripts) \
-	  ECO12_CHANGES=$(abspath $(R12_LAYOUT))/eco12_changes.tcl REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports \
-	  RESULTS_DIR=$(abspath $(R12_LAYOUT)) $(r12_spares) ECO12_HOLD_DELAYS='$(R12_HOLD_DELAYS)' \
-	  ECO12_HOLD_BUFFER=$(R12_HOLD_BUFFER) ECO12_TAP_BUFFER=$(R12_TAP_BUFFER) \
-	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_netlist.tcl > $(R12_LAYOUT)/logs/eco12_netlist.log 2>&1 \
-	  || { tail -5 $(R12_LAYOUT)/logs/eco12_netlist.log; exit 1; }
-	@grep -h 'FLW-2410' $(R12_LAYOUT)/logs/eco12_netlist.log
+	$(call r12_stage,netlist,ECO12_START=$(abspath $(R12_START))/6_final.odb \
+	  ECO12_CHANGES=$(abspath $(R12_LAYOUT))/eco12_changes.tcl $(r12_spares) ECO12_HOLD_DELAYS='$(R12_HOLD_DELAYS)' \
+	  ECO12_HOLD_BUFFER=$(R12_HOLD_BUFFER) ECO12_TAP_BUFFER=$(R12_TAP_BUFFER),FLW-2410)
 
 # EQUIVALENCE TRIAL OF THE NETLIST STAGE
 # Until the clock and scan stages exist, the netlist stage's database with
@@ -116,13 +121,9 @@ R12_FILL_CELLS := $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t
 
 .PHONY: r12-place
 r12-place:
-	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_NETLIST_DB=$(abspath $(R12_LAYOUT))/eco12_1_netlist.odb \
-	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
+	$(call r12_stage,place,ECO12_NETLIST_DB=$(abspath $(R12_LAYOUT))/eco12_1_netlist.odb \
 	  ECO12_BAND_LOW=$(word 1,$(R12_BAND)) ECO12_BAND_HIGH=$(word 2,$(R12_BAND)) ECO12_BAND_UNITS="$(R12_BAND_UNITS)" \
-	  ECO12_FILL_CELLS="$(R12_FILL_CELLS)" \
-	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_place.tcl > $(R12_LAYOUT)/logs/eco12_place.log 2>&1 \
-	  || { tail -5 $(R12_LAYOUT)/logs/eco12_place.log; exit 1; }
-	@grep -h 'FLW-2430\|DPL' $(R12_LAYOUT)/logs/eco12_place.log
+	  ECO12_FILL_CELLS="$(R12_FILL_CELLS)",FLW-2430\|DPL)
 
 # CLOCK STAGE
 # Each new flop on the nearest free-running leaf of its domain, at most
@@ -131,37 +132,24 @@ R12_LEAF_NEW := 4
 
 .PHONY: r12-clock
 r12-clock:
-	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_PLACE_DB=$(abspath $(R12_LAYOUT))/eco12_2_place.odb \
-	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
-	  ECO12_LEAF_NEW=$(R12_LEAF_NEW) \
-	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_clock.tcl > $(R12_LAYOUT)/logs/eco12_clock.log 2>&1 \
-	  || { tail -5 $(R12_LAYOUT)/logs/eco12_clock.log; exit 1; }
-	@grep -h 'FLW-2440' $(R12_LAYOUT)/logs/eco12_clock.log
+	$(call r12_stage,clock,ECO12_PLACE_DB=$(abspath $(R12_LAYOUT))/eco12_2_place.odb ECO12_LEAF_NEW=$(R12_LEAF_NEW),FLW-2440)
 
 # SCAN STAGE
 .PHONY: r12-scan
 r12-scan:
-	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_CLOCK_DB=$(abspath $(R12_LAYOUT))/eco12_3_clock.odb \
-	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
-	  ECO12_LEAF_PENALTY=20 \
-	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_scan.tcl > $(R12_LAYOUT)/logs/eco12_scan.log 2>&1 \
-	  || { tail -5 $(R12_LAYOUT)/logs/eco12_scan.log; exit 1; }
-	@grep -h 'FLW-2450' $(R12_LAYOUT)/logs/eco12_scan.log
+	$(call r12_stage,scan,ECO12_CLOCK_DB=$(abspath $(R12_LAYOUT))/eco12_3_clock.odb ECO12_LEAF_PENALTY=20,FLW-2450)
 	@grep -h '^chain' $(R12_LAYOUT)/reports/eco12_scan.rpt
 
 # ROUTING STAGE
-# The changed nets within the top's routing layers, every other wire fixed
+# The changed nets within the top's routing layers, the clock tree's other
+# wires fixed
 R12_NEW_REGISTERS := u_csr.ctrl[3]$$_DFFE_PP_ u_csr.w_data[3]$$_DFFE_PP_ u_status.clear_seen$$_DFF_P_
 
 .PHONY: r12-route
 r12-route:
-	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_SCAN_DB=$(abspath $(R12_LAYOUT))/eco12_4_scan.odb \
-	  ECO12_SCRIPTS=$(abspath flow/scripts) REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) \
+	$(call r12_stage,route,ECO12_SCAN_DB=$(abspath $(R12_LAYOUT))/eco12_4_scan.odb \
 	  ECO12_SIGNAL_LAYERS=M2-M7 ECO12_CLOCK_LAYERS=M2-M7 ECO12_LAYERS=M2-M7 \
-	  ECO12_NEW_REGISTERS='$(R12_NEW_REGISTERS)' \
-	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_route.tcl > $(R12_LAYOUT)/logs/eco12_route.log 2>&1 \
-	  || { tail -5 $(R12_LAYOUT)/logs/eco12_route.log; exit 1; }
-	@grep -h 'FLW-246' $(R12_LAYOUT)/logs/eco12_route.log
+	  ECO12_NEW_REGISTERS='$(R12_NEW_REGISTERS)',FLW-246)
 
 # FINAL STAGE
 # The flow's final report and GDS on the routed change, in a layout folder
