@@ -38,22 +38,28 @@ include eco/eco12_bench.mk eco/eco12_trace.mk
 # array's beat port never stalls a beat that the skid offers, so the spare entry
 # never fills. The proof compares the skid with the mutant on free inputs ahead
 # of the beat port; its self-test lets the beat port's queue stall and must fail.
+# The mutant is made from the RTL, and both of its edits must take.
 R12_PROOF := $(R12)/proof
+
+# $(1) task, $(2) verdict it must reach, $(3) what that verdict means
+define r12_proof_task
+	@cd $(R12_PROOF) && sby -f weight_port.sby $(1) > $(1).log 2>&1; \
+	if grep -q 'DONE ($(2)' $(1).log; then echo "PASS weight port $(1): $(3)"; \
+	else tail -3 $(1).log; echo "FAIL weight port $(1): it did not end in $(2)"; exit 1; fi
+endef
 
 .PHONY: proof-weight-port
 proof-weight-port: $(R12_RTL)/.patched
 	@rm -rf $(R12_PROOF) && mkdir -p $(R12_PROOF)
 	@cp $(R12_RTL)/lib/sce_fifo.sv $(R12_RTL)/mac/mac_input.sv $(R12_RTL)/top/sce_skid.sv \
-	  tests/formal/sce_skid_mutant.sv tests/formal/weight_port_miter.sv tests/formal/weight_port.sby $(R12_PROOF)/
-	@cd $(R12_PROOF) && sby -f weight_port.sby prove > prove.log 2>&1; \
-	if grep -q 'DONE (PASS' prove.log; then echo "PASS weight port: the spare entry's mutant equals the skid"; \
-	else tail -3 prove.log; echo "FAIL weight port proof"; exit 1; fi
-	@cd $(R12_PROOF) && sby -f weight_port.sby stall_selftest > stall_selftest.log 2>&1; \
-	if grep -q 'DONE (FAIL' stall_selftest.log; then echo "PASS weight port selftest: with a stalling beat port the mutant differs"; \
-	else tail -3 stall_selftest.log; echo "FAIL weight port selftest: a stalling beat port does not show the mutant"; exit 1; fi
-	@cd $(R12_PROOF) && sby -f weight_port.sby cover > cover.log 2>&1; \
-	if grep -q 'DONE (PASS' cover.log; then echo "PASS weight port cover: a beat moves on while the next is taken"; \
-	else tail -3 cover.log; echo "FAIL weight port cover"; exit 1; fi
+	  tests/formal/weight_port_miter.sv tests/formal/weight_port.sby $(R12_PROOF)/
+	@sed -e 's/^module sce_skid #(/module sce_skid_mutant #(/' -e "s/^    if (!spare_valid)$$/    if (!1'b1)/" \
+	  $(R12_PROOF)/sce_skid.sv > $(R12_PROOF)/sce_skid_mutant.sv
+	@test $$(diff $(R12_PROOF)/sce_skid.sv $(R12_PROOF)/sce_skid_mutant.sv | grep -c '^>') -eq 2 \
+	  || { echo "FAIL weight port: the mutant's two edits do not both apply to sce_skid.sv"; exit 1; }
+	$(call r12_proof_task,prove,PASS,the spare entry's mutant equals the skid)
+	$(call r12_proof_task,stall_selftest,FAIL,with a stalling beat port the mutant differs)
+	$(call r12_proof_task,cover,PASS,a beat moves on while the next is taken)
 
 # NETLIST STAGE
 # The comparison of release 1.1's final top with the changed RTL's synthesis
