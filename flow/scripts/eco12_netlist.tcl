@@ -269,7 +269,7 @@ set skipped $::env(UNIT_SPARE_SKIP)
 set unit_count [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [[$inst getMaster] isBlock] || [string match eco_* [plain $name]] || [lsearch -exact $added $inst] >= 0
+  if { [[$inst getMaster] isBlock] || [lsearch -exact $added $inst] >= 0
        || ![regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit] } {
     continue
   }
