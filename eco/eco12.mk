@@ -70,12 +70,15 @@ R12_START   := $(ECO_SCAN_BUILD)/sce_top
 R12_CHANGED := u_csr.ctrl[[]3]* u_csr.w_data[[]3]* u_status.clear_seen* u_status.sticky[[]*]* \
 	u_csr.s_axi_rdata[[]0]* u_csr.s_axi_rdata[[]3]*
 
+# The stages run at a fixed thread count, since the router's result depends on it
+R12_THREADS := 8
+
 # One layout stage: $(1) the stage's name in flow/scripts/eco12_$(1).tcl and
 # its log, $(2) its own settings, $(3) the log lines to show
 define r12_stage
 	SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO12_SCRIPTS=$(abspath flow/scripts) \
 	  REPORTS_DIR=$(abspath $(R12_LAYOUT))/reports RESULTS_DIR=$(abspath $(R12_LAYOUT)) $(2) \
-	  $(LAYOUT_TOOL) -threads $(SIGNOFF_THREADS) -exit flow/scripts/eco12_$(1).tcl > $(R12_LAYOUT)/logs/eco12_$(1).log 2>&1 \
+	  $(LAYOUT_TOOL) -threads $(R12_THREADS) -exit flow/scripts/eco12_$(1).tcl > $(R12_LAYOUT)/logs/eco12_$(1).log 2>&1 \
 	  || { tail -5 $(R12_LAYOUT)/logs/eco12_$(1).log; exit 1; }
 	@grep -h '$(3)' $(R12_LAYOUT)/logs/eco12_$(1).log
 endef
@@ -141,9 +144,13 @@ r12-clock:
 	$(call r12_stage,clock,ECO12_PLACE_DB=$(abspath $(R12_LAYOUT))/eco12_2_place.odb ECO12_LEAF_NEW=$(R12_LEAF_NEW),FLW-2440)
 
 # SCAN STAGE
+# A flop joins a chain beside a chain flop of its own leaf where one lies within
+# the penalty of the nearest, so that a shift link stays on one leaf
+R12_LEAF_PENALTY := 20
+
 .PHONY: r12-scan
 r12-scan:
-	$(call r12_stage,scan,ECO12_CLOCK_DB=$(abspath $(R12_LAYOUT))/eco12_3_clock.odb ECO12_LEAF_PENALTY=20,FLW-2450)
+	$(call r12_stage,scan,ECO12_CLOCK_DB=$(abspath $(R12_LAYOUT))/eco12_3_clock.odb ECO12_LEAF_PENALTY=$(R12_LEAF_PENALTY),FLW-2450)
 	@grep -h '^chain' $(R12_LAYOUT)/reports/eco12_scan.rpt
 
 # ROUTING STAGE
@@ -195,3 +202,227 @@ r12-image:
 
 r12-view:
 	$(call layout_view,sce_top,$(R12_VIEW_SCRIPT),$(R12_VIEW_LOG))
+
+# TOP'S VIEWS
+# Liberty at each corner over the partitions' views of that corner, and the
+# abstract LEF, which must equal release 1.1's
+.PHONY: r12-abstract r12-abstract-run
+r12-abstract:
+	$(MAKE) --no-print-directory r12-abstract-run $(r12_flow) > $(R12_LAYOUT)/logs/eco12_abstract.log 2>&1 \
+	  || { tail -30 $(R12_LAYOUT)/logs/eco12_abstract.log; exit 1; }
+	@ls $(R12_LAYOUT)/abstract
+
+r12-abstract-run:
+	$(call layout_recipe_abstract,sce_top)
+
+# STAGES IN ORDER
+# From release 1.1's final top to the change's views. A stage runs again only
+# when the digest of its inputs' content and its settings changes.
+R12_STAGES := $(R12)/stages
+
+R12_INPUTS_netlist  = $(call eco_stamp,scan_top,$(ECO_SCAN_BUILD)).done $(R12_NETLIST) scripts/eco12_compare.py \
+	flow/scripts/eco12_netlist.tcl flow/scripts/eco_query.tcl flow/grade_spares.mk
+R12_INPUTS_place    = flow/scripts/eco12_place.tcl flow/scripts/eco_query.tcl
+R12_INPUTS_clock    = flow/scripts/eco12_clock.tcl flow/scripts/eco_query.tcl
+R12_INPUTS_scan     = flow/scripts/eco12_scan.tcl flow/scripts/eco_query.tcl
+R12_INPUTS_route    = flow/scripts/eco12_route.tcl flow/scripts/eco_query.tcl
+R12_INPUTS_final    = $(call eco_stamp,scan_abstract,$(ECO_SCAN_BUILD)).done $(call layout_stamp,sce_mac,abstract).done \
+	$(call layout_stamp,sce_top,final).done flow/sce_top/config.mk
+R12_INPUTS_abstract = flow/scripts/write_abstract.tcl constraints/sce_top_func.sdc flow/sce_top/config.mk
+
+R12_SETTINGS_netlist = $(R12_THREADS) $(R12_CHANGED) $(R12_HOLD_DELAYS) $(R12_HOLD_BUFFER) $(R12_TAP_BUFFER) $(r12_spares)
+R12_SETTINGS_place   = $(R12_BAND) $(R12_BAND_UNITS) $(R12_FILL_CELLS)
+R12_SETTINGS_clock   = $(R12_LEAF_NEW)
+R12_SETTINGS_scan    = $(R12_LEAF_PENALTY)
+R12_SETTINGS_route   = $(R12_NEW_REGISTERS)
+
+# $(1) stage, $(2) the stage before
+define R12_STAGE
+$(R12_STAGES)/$(1).inputs: $(if $(2),$(R12_STAGES)/$(2).done) $(R12_INPUTS_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(if $(2),$(R12_STAGES)/$(2).done) $(R12_INPUTS_$(1)) /dev/null; \
+	  echo '$$(R12_SETTINGS_$(1))'; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(R12_STAGES)/$(1).done: $(R12_STAGES)/$(1).inputs
+	@if cmp -s $$< $$@; then touch $$@; echo "release 1.2 $(1): inputs unchanged"; else \
+	  echo "release 1.2 $(1)"; $(MAKE) --no-print-directory r12-$(1) && cp $$< $$@; fi
+endef
+
+$(eval $(call R12_STAGE,netlist,))
+$(eval $(call R12_STAGE,place,netlist))
+$(eval $(call R12_STAGE,clock,place))
+$(eval $(call R12_STAGE,scan,clock))
+$(eval $(call R12_STAGE,route,scan))
+$(eval $(call R12_STAGE,final,route))
+$(eval $(call R12_STAGE,abstract,final))
+
+# make r12 builds release 1.1 with its parity change, the changed RTL's
+# synthesis, and the stages
+.PHONY: r12 r12-layout
+r12-layout: $(R12_STAGES)/abstract.done
+
+r12: eco r12-synth
+	$(MAKE) --no-print-directory r12-layout
+
+# RECORD OF THE CHANGE
+# The changed top against release 1.1's final top: cells, pins and each changed
+# net with its reason, with sign-off's counts of the changed top, and a DEF of
+# the changed nets for the picture. The self-test moves one start cell and must
+# fail.
+R12_RECORD        := $(R12)/record
+R12_SIGNOFF       ?= build/signoff/sce_top_eco2
+R12_SIGNOFF_START ?= build/signoff/sce_top_eco
+r12_record_run = python3 scripts/eco12_record.py $(1) $(2) --registers $(foreach register,$(R12_NEW_REGISTERS),'$(register)')
+
+.PHONY: r12-record
+r12-record:
+	@mkdir -p $(R12_RECORD)
+	@$(call r12_record_run,$(R12_START)/6_final.def,$(R12_LAYOUT)/6_final.def) --signoff-report $(R12_SIGNOFF)/report.json \
+	  --changed-def $(R12_RECORD)/changed.def > $(R12_RECORD)/record.txt; code=$$?; \
+	sed -n '1,5p' $(R12_RECORD)/record.txt; grep -h '^\(PASS\|FAIL\) record' $(R12_RECORD)/record.txt || echo "FAIL record: no result"; \
+	test $$code -eq 0
+	@awk '/^COMPONENTS/ {inside = 1} inside && /^ *- _/ && /PLACED \( [0-9]+ / && !done {sub(/PLACED \( [0-9]+ /, "PLACED ( 0 "); done = 1} {print}' \
+	  $(R12_LAYOUT)/6_final.def > $(R12_RECORD)/moved_cell.def
+	@if $(call r12_record_run,$(R12_START)/6_final.def,$(R12_RECORD)/moved_cell.def) > $(R12_RECORD)/selftest.txt 2>&1; then \
+	  echo "FAIL record selftest: a moved start cell was not found"; exit 1; \
+	elif grep -q '^FAIL record: start cell .* changed' $(R12_RECORD)/selftest.txt; then \
+	  echo "PASS record selftest: a moved start cell fails"; \
+	else tail -3 $(R12_RECORD)/selftest.txt; echo "FAIL record selftest: it failed for another reason"; exit 1; fi
+
+# CLOCKS AND PATHS BEFORE AND AFTER
+# From the sign-off runs of release 1.1's top and the changed top, through the
+# partitions' views of each corner: each domain's insertion and skew, the slew
+# and hold slack at every sink of the leaves that took new sinks, and the worst
+# slack of each changed path class, at SS and FF in both modes. The clock
+# read's self-test adds 200 ps of hold uncertainty and must fail.
+r12_view_libs = $(ECO_SCAN_LANE)/abstract/sce_lane_$(1).lib $(call layout_dir,sce_mac)/abstract/sce_mac_$(1).lib
+r12_corner_view = $(if $(filter SS,$(1)),slow,fast)
+
+# $(1) side, $(2) sign-off run, $(3) corner, $(4) mode, $(5) SDC
+r12_clock_read = READ_NETLIST=$(2)/layout/final.v READ_SPEF=$(2)/parasitics/$(3).spef READ_SDC=$(5) \
+	READ_CORNER=$(3) READ_MODE=$(4) READ_LIBS="$(call r12_view_libs,$(call r12_corner_view,$(3)))" \
+	READ_LEAVES="$$leaves" READ_OUT=$(R12_RECORD)/clocks/$(1) \
+	$(STA_TOOL) -threads $(SIGNOFF_THREADS) -no_splash -exit scripts/eco12_clock_read.tcl > $(R12_RECORD)/clocks/$(1)_$(3)_$(4).log 2>&1
+
+r12_paths = PATHS_NETLIST=$(2)/layout/final.v PATHS_SPEF=$(2)/parasitics/$(3).spef PATHS_SDC=constraints/sce_top_$(4).sdc \
+	PATHS_CORNER=$(3) PATHS_LIBS="$(call r12_view_libs,$(call r12_corner_view,$(3)))" PATHS_CLASSES=tests/eco12_path_classes.txt \
+	PATHS_TOP=sce_top PATHS_OUT=$(R12_RECORD)/paths/$(1)_$(3)_$(4).tsv \
+	$(STA_TOOL) -threads $(SIGNOFF_THREADS) -no_splash -exit scripts/timing_paths.tcl > $(R12_RECORD)/paths/$(1)_$(3)_$(4).log 2>&1
+
+.PHONY: r12-timing
+r12-timing:
+	@rm -rf $(R12_RECORD)/clocks $(R12_RECORD)/paths $(R12_RECORD)/selftest
+	@mkdir -p $(R12_RECORD)/clocks $(R12_RECORD)/paths
+	@leaves="$$(awk '/^leaf clknet/ {print $$2}' $(R12_LAYOUT)/reports/eco12_clock.rpt)"; \
+	test -n "$$leaves" || { echo "FAIL clock read: no touched leaf in $(R12_LAYOUT)/reports/eco12_clock.rpt"; exit 1; }; \
+	failed=0; \
+	for corner in SS FF; do for mode in func shift; do \
+	  $(call r12_clock_read,before,$(R12_SIGNOFF_START),$${corner},$${mode},constraints/sce_top_$${mode}.sdc); \
+	  grep -h '^\(PASS\|FAIL\) clock_read' $(R12_RECORD)/clocks/before_$${corner}_$$mode.log \
+	    || { echo "FAIL clock read before $$corner $$mode: no result"; failed=1; }; \
+	  $(call r12_clock_read,after,$(R12_SIGNOFF),$${corner},$${mode},constraints/sce_top_$${mode}.sdc) || failed=1; \
+	  grep -h '^\(PASS\|FAIL\) clock_read' $(R12_RECORD)/clocks/after_$${corner}_$$mode.log \
+	    || { echo "FAIL clock read after $$corner $$mode: no result"; failed=1; }; \
+	  for side in before after; do \
+	    run=$$([ $$side = before ] && echo $(R12_SIGNOFF_START) || echo $(R12_SIGNOFF)); \
+	    $(call r12_paths,$${side},$${run},$${corner},$${mode}) || { tail -2 $(R12_RECORD)/paths/$${side}_$${corner}_$$mode.log; failed=1; }; \
+	  done; \
+	done; done; \
+	mkdir -p $(R12_RECORD)/selftest; \
+	{ cat constraints/sce_top_func.sdc; echo 'set_clock_uncertainty -hold 200 [all_clocks]'; } > $(R12_RECORD)/selftest/hold.sdc; \
+	$(call r12_clock_read,selftest,$(R12_SIGNOFF),FF,func,$(R12_RECORD)/selftest/hold.sdc); \
+	if grep -q '^FAIL clock_read FF func: [0-9]* sinks miss hold' $(R12_RECORD)/clocks/selftest_FF_func.log; then \
+	  echo "PASS clock read selftest: 200 ps of hold uncertainty fails"; \
+	else echo "FAIL clock read selftest: 200 ps of hold uncertainty did not fail"; failed=1; fi; \
+	python3 scripts/eco12_tables.py $(R12_RECORD) > $(R12_RECORD)/tables.txt || failed=1; \
+	tail -1 $(R12_RECORD)/tables.txt; \
+	rm -rf $(R12)/tables_selftest && mkdir -p $(R12)/tables_selftest && \
+	cp -r $(R12_RECORD)/clocks $(R12_RECORD)/paths $(R12)/tables_selftest/ && \
+	sed -i '0,/\thold\t[0-9.]*\t/s//\thold\t-1.0\t/' $(R12)/tables_selftest/paths/after_FF_func.tsv; \
+	if python3 scripts/eco12_tables.py $(R12)/tables_selftest > $(R12)/tables_selftest.txt 2>&1; then \
+	  echo "FAIL tables selftest: a negative hold slack passed"; failed=1; \
+	else grep -q '^FAIL tables: .* hold FF func: -1.0 ps' $(R12)/tables_selftest.txt \
+	  && echo "PASS tables selftest: a negative hold slack fails" \
+	  || { echo "FAIL tables selftest: it failed for another reason"; failed=1; }; fi; \
+	rm -rf $(R12)/tables_selftest; \
+	test $$failed -eq 0
+
+# PROJECT CHECKS ON RELEASE 1.2
+# Scan shift of the changed top's final netlist through release 1.1's lane and
+# the array, the four-state reset check on the changed RTL, the top's layout
+# targets, the summed IR drop and flat timing from the whole sign-off runs of
+# sce_lane_eco, sce_mac and sce_top_eco2; then the change's own checks.
+R12_CHECKS := $(R12)/checks
+R12_CHECK_SETTINGS = CHECK_BUILD=$(R12_CHECKS) CHECK_LAYOUT_BUILD=$(R12)/layout CHECK_SYNTH_BUILD=$(R12_SYNTH) \
+	CHECK_DEF_sce_lane=$(ECO_SCAN_LANE)/6_final.def CHECK_DEF_sce_mac=$(call layout_dir,sce_mac)/6_final.def \
+	CHECK_DEF_sce_top=$(R12_LAYOUT)/6_final.def CHECK_SCAN_LIST_sce_top=$(R12_LAYOUT)/reports/scan_chains.txt \
+	CHECK_SIGNOFF_sce_lane=build/signoff/sce_lane_eco CHECK_SIGNOFF_sce_top=$(R12_SIGNOFF) \
+	CHECK_RESET_LIST=$(R12_CHECKS)/reset_tb.f
+
+R12_CHECK_TARGETS := check-scan-sce_top check-reset check-layout-sce_top check-ir check-flat
+R12_OWN_CHECKS    := r12-record r12-timing r12-views bench-r12 bench-r12-on-r11 bench-r12-chain check-trace-r12 \
+	check-trace-lines proof-weight-port check-chain-table-r12
+
+.PHONY: checks-r12
+checks-r12: r12-rtl r12-tb
+	@mkdir -p $(R12_CHECKS)
+	@sed -e 's#^-y rtl/#-y $(R12_RTL)/#' tests/scan/reset_tb.f > $(R12_CHECKS)/reset_tb.f
+	@failed=0; \
+	for target in $(R12_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target $(R12_CHECK_SETTINGS) || { failed=$$((failed + 1)); echo "$$target failed"; }; \
+	done; \
+	for target in $(R12_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "$$target failed"; }; \
+	done; \
+	echo "release 1.2: $$(( $(words $(R12_CHECK_TARGETS) $(R12_OWN_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# VIEWS
+# The changed top's abstract LEF must equal release 1.1's byte for byte, and
+# its SDC the one that release 1.1's views were written with
+.PHONY: r12-views
+r12-views:
+	@for file in sce_top.lef sce_top.sdc; do \
+	  cmp -s $(R12_LAYOUT)/abstract/$$file $(R12_START)/abstract/$$file \
+	    && echo "PASS views: $$file equals release 1.1's" \
+	    || { echo "FAIL views: $$file differs from release 1.1's"; exit 1; }; \
+	done
+
+# HAND-OFF VIEWS
+# The changed top's GDS, netlist, SPEF, LEF, Liberty at three corners, the
+# constraints and the chain list, with the change's database, DEF and record
+.PHONY: handoff-r12
+handoff-r12: r12
+	@mkdir -p $(HANDOFF)/r12/sce_top/change
+	@cp $(R12_LAYOUT)/6_final.gds $(R12_LAYOUT)/6_final.v $(R12_LAYOUT)/6_final.spef \
+	  $(R12_LAYOUT)/abstract/sce_top.lef $(R12_LAYOUT)/abstract/sce_top_slow.lib \
+	  $(R12_LAYOUT)/abstract/sce_top_typical.lib $(R12_LAYOUT)/abstract/sce_top_fast.lib \
+	  $(R12_LAYOUT)/reports/scan_chains.txt constraints/sce_top_func.sdc constraints/sce_top_shift.sdc \
+	  $(HANDOFF)/r12/sce_top/
+	@cp $(R12_LAYOUT)/6_final.odb $(R12_LAYOUT)/6_final.def $(R12_LAYOUT)/reports/eco12_netlist.rpt \
+	  $(R12_LAYOUT)/reports/eco12_place.rpt $(R12_LAYOUT)/reports/eco12_clock.rpt $(R12_LAYOUT)/reports/eco12_scan.rpt \
+	  $(HANDOFF)/r12/sce_top/change/
+	@for folder in sce_top sce_top/change; do echo "r12/$$folder: $$(ls $(HANDOFF)/r12/$$folder | tr '\n' ' ')"; done
+
+handoff: handoff-r12
+
+# SIGN-OFF
+# make signoff builds the change after release 1.1 and signs off the changed top
+# after release 1.1's configurations
+SIGNOFF_CONFIGS_EXTRA += sce_top_eco2
+CHECKS_EXTRA += checks-r12
+signoff: r12 r12-tb
+
+# PICTURE OF THE WHOLE TOP
+# Every cell of the changed top from its DEF, the change's own cells in red and
+# the spare groups in blue, drawn with the klayout Python module, since the
+# layout tool draws no highlight without its window
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+R12_PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(R12)/layout/sce_lane/abstract/sce_lane.lef $(R12)/layout/sce_mac/abstract/sce_mac.lef
+
+.PHONY: r12-top-image
+r12-top-image:
+	$(PICTURE_PYTHON) scripts/eco12_picture.py $(R12_LAYOUT)/6_final.def $(R12)/sce_top_1.2_cells.png $(R12_PICTURE_LEFS) \
+	  --new 'eco12_*' --registers $(foreach register,$(R12_NEW_REGISTERS),'$(register)')

@@ -34,4 +34,9 @@ check-chain-table-$(1):
 	  --section '$$(CHAIN_TABLE_SECTION_$(1))' --scan-log $$(CHAIN_TABLE_CHECKS_$(1))/scan/sce_top.log || failed=1; \
 	test $$$$failed -eq 0
 endef
-$(foreach line,1125 1250,$(eval $(call CHAIN_TABLE_RULES,$(line))))
+CHAIN_TABLE_SECTION_r12 := Release 1.2
+CHAIN_TABLE_CHECKS_r12   = $(R12_CHECKS)
+CHAIN_TABLE_SETTINGS_r12 = $(R12_CHECK_SETTINGS)
+CHAIN_TABLE_CHANGE_r12  := 10
+
+$(foreach line,1125 1250 r12,$(eval $(call CHAIN_TABLE_RULES,$(line))))
