@@ -60,7 +60,8 @@ def main():
     # DOMAINS
     print()
     print("Clock insertion and skew (ps), late rising arrival at the clock pins, before / after")
-    print("%-8s %-10s %-6s %-6s %9s %15s %15s %15s %13s" % ("clock", "sinks", "corner", "mode", "count", "min", "mean", "max", "skew"))
+    print("%-8s %-10s %-6s %-6s %13s %9s %15s %15s %15s %13s" % ("clock", "sinks", "corner", "mode", "count", "no edge",
+                                                                "min", "mean", "max", "skew"))
     for corner in CORNERS:
         for mode in MODES:
             found = {side: {(row["clock"], row["sinks"]): row for row in
@@ -68,9 +69,9 @@ def main():
             for key in found["after"]:
                 before = found["before"].get(key, {})
                 after = found["after"][key]
-                print("%-8s %-10s %-6s %-6s %9s %15s %15s %15s %13s" % (key[0], key[1], corner, mode,
-                      "%s / %s" % (before.get("count", "-"), after["count"]),
-                      *["%s / %s" % (before.get(field, "-"), after[field]) for field in ("min_ps", "mean_ps", "max_ps", "skew_ps")]))
+                print("%-8s %-10s %-6s %-6s %13s %9s %15s %15s %15s %13s" % (key[0], key[1], corner, mode,
+                      *["%s / %s" % (before.get(field, "-"), after[field])
+                        for field in ("count", "no_edge", "min_ps", "mean_ps", "max_ps", "skew_ps")]))
 
     # LEAVES
     print()
