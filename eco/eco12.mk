@@ -443,4 +443,3 @@ r12-runs-files:
 	@$(call r12_runs_file,$(R12_RECORD)/record.txt,r12-record,scripts/eco12_record.py)
 	@$(call r12_runs_file,$(R12_RECORD)/tables.txt,r12-timing,scripts/eco12_tables.py)
 	@ls $(R12_RUNS)
-include eco/eco12_review.mk
