@@ -31,7 +31,7 @@ $(R12_NETLIST): $(R12_RTL)/.patched tools/synth.tcl tools/synth.mk constraints/s
 
 $(R12_TOP_RTL): $(R12_RTL)/.patched ;
 
-include eco/eco12_bench.mk eco/eco12_trace.mk
+include eco/eco12_bench.mk eco/eco12_trace.mk eco/eco12_review.mk
 
 # WEIGHT PORT'S SPARE ENTRY
 # The mutant check's survivor in sce_skid's spare data, at the weight port: the
@@ -362,7 +362,7 @@ R12_CHECK_SETTINGS = CHECK_BUILD=$(R12_CHECKS) CHECK_LAYOUT_BUILD=$(R12)/layout 
 
 R12_CHECK_TARGETS := check-scan-sce_top check-reset check-layout-sce_top check-ir check-flat
 R12_OWN_CHECKS    := r12-record r12-timing r12-views bench-r12 bench-r12-on-r11 bench-r12-chain check-trace-r12 \
-	check-trace-lines proof-weight-port check-chain-table-r12
+	check-trace-lines bench-r12-review bench-r12-review-on-r11 proof-weight-port check-chain-table-r12
 
 .PHONY: checks-r12
 checks-r12: r12-rtl r12-tb
