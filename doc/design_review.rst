@@ -503,9 +503,10 @@ Release 1.2: a functional change of the 1,125 MHz line's top
 ------------------------------------------------------------
 
 The plan's section for release 1.2 was reviewed before the work began (R12 rows). The
-review of the rewritten interface specification and plan by a reader who had no part in
-them has not been held yet, so no V12 rows exist. Rows marked open have no run behind
-them yet.
+rewritten interface specification and the plan's section were then reviewed once by a
+reader who had no part in them and had only the requirements, the plan and the
+interface specification, and who worked each case cycle by cycle by hand (V12 rows).
+Rows marked open have no run behind them yet.
 
 .. list-table::
    :header-rows: 1
@@ -522,26 +523,28 @@ them yet.
      - high
      - The pin registers' leaves and chain 10's head leaf take no new sink, and a new
        sink gets a stub with the leaf's wire held.
-     - Open. The clock stage keeps the excluded leaves free of new sinks (15 leaves,
-       record *Release 1.2*), and a trial showed the router keeping a leaf's whole wire
-       and adding a 0.26 um branch. The hold and slew read at every sink of each touched
-       leaf, and each domain's insertion and skew before and after, are not written yet.
+     - The clock stage keeps the 15 excluded leaves free of new sinks, and ``make
+       r12-timing`` reads the slew and the hold slack at every sink of the 15 touched
+       leaves at FF in both modes, and each domain's insertion and skew, before and
+       after (record *Release 1.2*). Its self-test with 200 ps of hold uncertainty
+       fails.
    * - R12-2
      - The project's ECO stages delete unread start logic, re-place all fill and widen
        cells, so the frozen check's ``placement`` fails.
      - high
      - Unread start cells stay, fill leaves only under new cells, start cells change
        only by same-footprint swaps.
-     - Sign-off's frozen check with ``placement`` kept: 7 of 7 items pass on run
-       ``r12-sixth``, with the 26 new clock sinks excepted by name and reason. The whole
-       sign-off has not been run.
+     - Sign-off's frozen check with ``placement`` kept, in the whole sign-off of
+       ``sce_top_eco2``, with the 26 new clock sinks excepted by name and reason; ``make
+       r12-record`` finds no start cell moved, removed or changed, and fails on a copy
+       with one start cell moved.
    * - R12-3
      - Eighteen runs in sign-off's bench, which takes twelve.
      - moderate
      - The six runs are chained into the parity run.
      - ``make bench-r12-chain``: passes on release 1.2's RTL, fails on 1.1's at a
        clear's first edge. ``sce_top_eco2``'s design lists the eleven locked runs and
-       the chained run; its bench has not been run by sign-off yet.
+       the chained run, and sign-off's bench passes all twelve.
    * - R12-4
      - The integration notes give release 1.1's chains 10 and 11 as release 2.1's
        3,255 and 69 flops, both inverted.
@@ -549,17 +552,21 @@ them yet.
      - Release 1.1's table mended to 3,234 (true) and 67 (inverted).
      - ``make check-chain-table-1125`` and ``check-chain-table-1250`` compare each
        line's table with the scan check of its build; each first fails on a copy with
-       one length raised by one. In ``checks-eco`` and ``checks-1250``.
+       one length raised by one. In ``checks-eco`` and ``checks-1250``, and
+       ``check-chain-table-r12`` holds release 1.2's table to the scan check of its
+       final netlist in ``checks-r12``.
    * - R12-5
      - No free rows for spare groups, and the crossbar's, arbiter's and pool's groups
        would land in the band under the array.
      - moderate
      - Groups go by query into fill within a stated distance of their unit, those three
        outside the band.
-     - Open. The placement stage puts the three groups outside the band, 14.7 to 72.4 um
-       from their units, the others within 0.8 um (record *Release 1.2*). The nets that
-       the router moved beside new cells (63) are counted but not yet listed with their
-       reasons.
+     - The placement stage puts the three groups outside the band, 14.7 to 72.4 um
+       from their units, the others within 0.8 um, and lists every group's place.
+       ``make r12-record`` lists each of the 440 changed nets with its reason and holds
+       the count to sign-off's ``nets_rerouted``: the 52 neighbours that the router moved
+       lie within 0.3 um of a new cell or a new wire, and a neighbour more than 5 um from
+       both fails.
    * - F12-1
      - Release 2.2's mutant check left ``sce_skid.sv`` line 53 (the weight port's
        spare data) alive.
@@ -570,3 +577,124 @@ them yet.
      - ``make proof-weight-port``: proof of equal outputs on free inputs ahead of the
        beat port, a self-test in which a stalling beat port shows the mutant, and a cover
        of a beat moving on while the next is taken. No bench test was added.
+   * - V12-1
+     - The specification set PARITY at the third ``clk`` edge after a lane reads the
+       failing word. A search whose first of three probes reads a corrupted entry goes
+       on probing and sets PARITY at the seventh edge, which moves the stop's start and
+       any case that puts a PARITY event on a clear's edge.
+     - moderate
+     - The specification gives PARITY's edge by kind of read: the third edge after the
+       search's last probe (each further probe adds two edges) and the second edge after
+       a sequencer's or drain's read.
+     - Run ``parity_edges`` (``make bench-r12-review``): two failing tiles of each kind,
+       at both edge parities, each checked by the edge at which ``irq`` rises (latency
+       3, 7 and 2 edges). With 3 for every kind it fails on three tiles. A search of two
+       probes was not run.
+   * - V12-2
+     - On revision 1.0, software clears PARITY while the load channel is idle with
+       ENABLE at 0, but a tile already loaded is still computing; a key-bank read
+       fails at the clear's first edge and the event is lost. ``irq`` also rises for
+       one ``axi_clk`` cycle while STATUS then reads 0.
+     - moderate
+     - The erratum's advice now waits for BUSY at 0 as well, since PARITY's events come
+       from the lanes' key-bank reads, and says that ``irq`` can rise with no bit left
+       set.
+     - The interface specification, Registers. No run on release 1.1 replays this
+       sequence; the clear runs on release 1.1 show the loss at a clear's first edge.
+   * - V12-3
+     - The specification gave no event edge for OVERFLOW, ORDER and HEADER, so a clear
+       meeting their events could not be set up from it, and the bench ran the clear
+       rule for DONE and PARITY only. HEADER is the bit that software cannot recover.
+     - moderate
+     - The specification gives each bit's event edge in a table: OVERFLOW and ORDER at
+       DONE's edge, HEADER at the second edge after the loader takes the header.
+     - Runs ``clear_overflow``, ``clear_order`` and ``clear_header`` put each event on a
+       clear's first and on its second edge, and pass on release 1.2; ``make
+       bench-r12-review-on-r11`` sees each first-edge case lose its event on release
+       1.1. HEADER was measured with the loader waiting and its queue empty only.
+   * - V12-4
+     - A header that moved in the cycle after the stop began waits inside; after a core
+       reset, one of the stop's ways out, the scratchpad went on with its block's beats,
+       which the engine took as headers.
+     - moderate
+     - The specification says that a core reset discards a waiting header and that the
+       scratchpad must begin again at a header, and what beats of the old block do.
+     - Run ``stop_held_reset``: the waiting header is discarded, the block's 16 beats
+       set HEADER, TILES stays 0, and the next blocks are read normally. A continuing
+       beat whose kind field names a tile or weights was not run.
+   * - V12-5
+     - A PARITY clear that meets a new PARITY event at its second edge turns the
+       enable on for one cycle, and the specification did not say whether a waiting
+       block starts in it.
+     - low
+     - The specification gives the rule: with the enable at 1 in the cycle from edge e,
+       the block starts at e+1 and its first data beat can move at e+3, so it starts
+       and is read to its end during the stop.
+     - Run ``stop_gap``: a weights block waiting through the stop starts in the one
+       cycle, its 224 beats move from T+4 with PARITY still set.
+   * - V12-6
+     - The specification said that the two lines, and releases 1.2 and 1.1, differ
+       only in ID, CTRL bit 3 and the clear rule, while chains 10 and 11 of release 1.2
+       are 22 and 4 flops longer. The port table gave every scan pin on ``clk``. The
+       1.2 lengths were traced, not shifted.
+     - moderate
+     - The statements hold in functional use and say so; the scan table gives release
+       1.2's lengths and why they change, and the port table puts scan bit 11 on
+       ``axi_clk``.
+     - The scan check of release 1.2's final netlist in ``make checks-r12``: 12 of 12
+       chains shift, chain 10 3,256 flops (true), chain 11 71 (inverted), and
+       ``check-chain-table-r12`` holds the integration notes' table to it.
+   * - V12-7
+     - Release 1.2 reads release 2.2's patches from ``grade/``, so a later edit for the
+       grade would change release 1.2 when it is built again. Release 1.2's sign-off
+       configuration was not named.
+     - moderate
+     - Both lines take one text of the register file's change, as the change is the
+       same on both; the files are release 2.2's released inputs and may not change
+       for either line. The plan names ``sce_top_eco2`` and what it holds.
+     - ``scripts/compare_builds.sh`` at a release commit compares each line's changed
+       top with its release build (``eco/r12/layout/sce_top`` and ``r22/layout/sce_top``).
+   * - V12-8
+     - The load channel's text took a header only while ENABLE is set, against the
+       parity stop's rule that a header can move in the cycle after ENABLE falls.
+     - low
+     - The load channel's text gives that latency, and the parity stop's text adds that
+       ``ld_ready`` offers a header every other cycle while the engine waits for one.
+     - Run ``enable_edge``: a header offered in the cycle after the ENABLE-clearing write
+       moves, ``ld_ready`` then stays low, and the tile waits until ENABLE is set.
+   * - V12-9
+     - No check compares the two lines' behaviour at revision 1.1; each trace compares
+       a release only with its own predecessor, on runs where no event met a clear.
+     - moderate
+     - A trace of release 1.2's RTL against release 2.2's over all 19 runs of release
+       1.2's bench, the six runs of the clear and the stop among them.
+     - ``make check-trace-lines``: release 1.2's pins equal release 2.2's in every cycle
+       of 19 runs; its self-test changes ``irq`` in one line of a copy and fails on
+       that run alone.
+   * - V12-10
+     - The plan's cell counts gave 249 cells from the netlist stage and fixes adding
+       104, against 354 cells added.
+     - low
+     - The plan counts the two input buffers (``s_axi_wdata[3]`` and ``test_mode``):
+       249 + 85 + 18 + 2 = 354.
+     - ``make r12-record``: 354 added cells, equal to sign-off's ``cells_added``.
+   * - V12-11
+     - The plan named "the chained run (sign-off's twelfth)" and R12-1 without saying
+       what they are, and rested the stub rule on a trial that left 10 violations at
+       the new flop's pins.
+     - low
+     - The plan says that ``release22`` chains the parity run with the six new runs,
+       refers to the design review's row, and says what the trial shows and what the
+       clock stage's own stubs show.
+     - Sign-off's routing and DRC checks on the changed top, whose 26 stubs left no
+       violation (run ``r12-record-1``).
+   * - V12-12
+     - A register write can be accepted at the first ``axi_clk`` edge after the core
+       enters reset, while the core's logic is in reset.
+     - low
+     - As specified since release 1.0 (row R2-3): the write is taken by the register
+       file, whose logic is not in reset, and the write readies follow the core's reset
+       through a register of the ``axi_clk`` domain. A STATUS clear then has nothing to
+       clear. Release 1.2 does not change it.
+     - Bench run ``core_reset``, an access in the first cycle after the core's reset
+       ends, on both releases.

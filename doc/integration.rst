@@ -96,6 +96,48 @@ top's GDS merged with the changed lane, with the top's LEF and Liberty at three
 corners written again over the changed lane's views of each corner. The top's own
 layout, netlist, parasitics and constraints are unchanged by the change.
 
+Release 1.2
+-----------
+
+Release 1.2 brings the 1,125 MHz line to register map revision 1.1, the behaviour of
+release 2.2 of the grade at every register and pin in functional use. The lanes and the
+multiply array are release 1.1's, with their layouts, views and chain lists. The top is
+release 1.1's final top with the change in new cells: no start cell moved, the pins,
+outline and supply straps are the same, and the clock tree keeps its cells and wires
+with 26 new sinks on 15 of its leaves (record *Release 1.2*). What the chip takes:
+
+- Every layer of the top: its GDS, netlist, SPEF and Liberty at three corners are new.
+  Its abstract LEF equals release 1.1's byte for byte, and so does the SDC that its views
+  are written with. The top's SDC files are release 1.1's; ``s_axi_wdata[3]`` is read
+  now and carries the AXI input delay of the other data bits.
+- The top's insertion is 278 ps at SS, 210 ps at TT and 173 ps at FF, with 14 ps of
+  skew (run ``r12-record-2``), against 276, 208 and 172 ps in release 1.1.
+- Power at the sign-off workload (typical corner): 149.02 mW in all, against 148.96 mW
+  in release 1.1; the lanes and the array are release 1.1's, so the difference is the
+  top's own cells. The summed static IR drop is 2.04% on VDD and 2.00% on VSS.
+- The chains keep release 1.1's lengths and polarities but the top's own two, which take
+  the change's registers and the spare flops:
+
+  ================================= ========= =====================
+  Top chains                        Flops     Polarity at the port
+  ================================= ========= =====================
+  0, 2, 6, 8 (lanes' chain 0)       2,578     true
+  1, 3, 7, 9 (lanes' chain 1)       2,583     inverted
+  4 (multiply array's chain 0)      2,555     inverted
+  5 (multiply array's chain 1)      2,554     true
+  10 (top, ``clk``)                 3,256     true
+  11 (top, ``axi_clk``)             71        inverted
+  ================================= ========= =====================
+
+Software needs no change of its own for release 1.2: one driver serves both lines at
+revision 1.1 (section Release 2.2 of the grade below).
+
+``make handoff`` collects release 1.2's top in ``build/handoff/r12/sce_top``: GDS,
+netlist, SPEF, abstract LEF, Liberty at three corners, the SDC of both modes and the
+chain list, with the change's database, DEF and stage reports in
+``build/handoff/r12/sce_top/change``. The lanes and the array are those of
+``build/handoff/eco/sce_lane`` and ``build/handoff/sce_mac``.
+
 The 1,250 MHz grade
 -------------------
 
@@ -166,8 +208,9 @@ release 2.1's. What the chip takes for release 2.2:
 above, and the change's database, DEF, list of changes and record in
 ``build/handoff/g1250/sce_top/change``.
 
-Software reads the revision in ID: 0x5CE0_0101 is release 2.2, 0x5CE0_0100 any
-earlier engine. On a 0x5CE0_0101 engine:
+Software reads the revision in ID, and one driver serves both lines: 0x5CE0_0101 is
+revision 1.1 (release 1.2 of the 1,125 MHz line and release 2.2 of the grade), and
+0x5CE0_0100 revision 1.0 (releases 1.0 and 1.1, 2.0 and 2.1). On a 0x5CE0_0101 engine:
 
 - CTRL bit 3 (PARITY_STOP) holds the load channel while STATUS.PARITY is set, as ENABLE
   at 0 would. Software that sets it clears PARITY, or PARITY_STOP, once it has dealt
@@ -175,7 +218,8 @@ earlier engine. On a 0x5CE0_0101 engine:
   back as written throughout, and ``irq`` is unchanged by the stop.
 - A STATUS clear no longer loses an event at the first of its two ``clk`` edges.
 
-On a 0x5CE0_0100 engine (the 1,125 MHz line, and releases 2.0 and 2.1 of the grade),
+On a 0x5CE0_0100 engine (releases 1.0 and 1.1 of the 1,125 MHz line, and releases 2.0
+and 2.1 of the grade),
 a STATUS clear can lose an event of any of the five bits (interface, Registers).
 Software finds a lost DONE from TILES and a lost OVERFLOW or ORDER in the tile's end
 beat, and clears HEADER and PARITY only while the load channel is idle with ENABLE at

@@ -47,8 +47,8 @@ Port                           Dir   Width   Clock    Function
 ``st_ready``                   in    1       clk
 ``test_mode``                  in    1       static   0 in functional use
 ``scan_en``                    in    1       static   0 in functional use
-``scan_in``                    in    12      clk      scan chain inputs, see below
-``scan_out``                   out   12      clk      scan chain outputs
+``scan_in``                    in    12      both     scan chain inputs, bit 11 on ``axi_clk``
+``scan_out``                   out   12      both     scan chain outputs, bit 11 on ``axi_clk``
 ============================== ===== ======= ======== ==========================================
 
 The load and store channels follow the usual valid/ready rule: a beat moves on a rising
@@ -67,13 +67,18 @@ Chains    Level                  Clock     Flops
 4, 5      ``u_mac``              clk       2,555 and 2,554
 6, 7      ``u_lane2``            clk       2,578 and 2,583
 8, 9      ``u_lane3``            clk       2,578 and 2,583
-10        ``sce_top`` own logic  clk       3,234
-11        ``sce_top`` own logic  axi_clk   67
+10        ``sce_top`` own logic  clk       3,234 (3,256 in release 1.2)
+11        ``sce_top`` own logic  axi_clk   67 (71 in release 1.2)
 ========= ====================== ========= ====================
 
 The lengths are those of release 1.1, whose lanes carry the parity change with its
-six registers on each lane's second chain. Every stage inverts, since the scan flops
-have only QN. The frozen lane's second chain holds 2,577 flops.
+six registers on each lane's second chain. Release 1.2 keeps every chain of release
+1.1 but the top's own two: chain 10 gains the change's ``clk`` register (the status
+unit's clear record) and the spare groups' 21 ``clk`` flops, and chain 11 the change's
+two ``axi_clk`` registers (CTRL bit 3 and its write data) and the register file's two
+spare flops. Every stage inverts, since the scan flops have only
+QN, so a chain of an even length arrives true at its port and one of an odd length
+inverted. The frozen lane's second chain holds 2,577 flops.
 
 Keys and coordinates
 --------------------
@@ -92,8 +97,10 @@ Load channel
 ------------
 
 The load channel carries blocks. Each block starts with a header beat, whose bits
-[95:88] give its kind. The engine takes a header only while ``CTRL.ENABLE`` is set and
-after every data beat of the previous block has been taken. It then takes the block's
+[95:88] give its kind. The engine takes a header only while ``CTRL.ENABLE`` is set,
+with the latency given under Parity stop (a header can still move in the first ``clk``
+cycle after ENABLE falls), and after every data beat of the previous block has been
+taken. It then takes the block's
 data beats once ENABLE is set and the block may start (see below), and reads the block
 to its end. No beat moves while the engine waits, so the scratchpad sees ``ld_ready``
 low between a header and its data until then. Once a block's data may move, the
@@ -208,11 +215,11 @@ writes. Every access gets an OKAY response.
 ========= ======== ====== ======== ===========================================================
 Address   Name     Bits   Access   Function
 ========= ======== ====== ======== ===========================================================
-0x00      ID       31:0   RO       engine code and revision, 0x5CE0_0100 (0x5CE0_0101 in release 2.2)
+0x00      ID       31:0   RO       engine code and revision, 0x5CE0_0100 (0x5CE0_0101 in 1.2 and 2.2)
 0x04      CTRL     0      RW       ENABLE: the load channel reads new block headers
 \                  1      RW       IRQ_DONE: ``irq`` follows STATUS.DONE
 \                  2      RW       IRQ_ERROR: ``irq`` follows the four error bits
-\                  3      RW       PARITY_STOP: the load channel stops while PARITY is set (release 2.2)
+\                  3      RW       PARITY_STOP: the load channel stops while PARITY is set (1.2, 2.2)
 0x08      STATUS   0      RO       BUSY: a block is being read, or a tile is being computed or sent
 \                  1      RO       CORE_RESET: the core is in reset
 \                  8      W1C      DONE: an end beat has been sent
@@ -225,10 +232,12 @@ Address   Name     Bits   Access   Function
 
 ID holds the engine code 0x5CE0 in bits 31:16 and the revision of the register map in
 bits 15:0, major in 15:8 and minor in 7:0. Revision 1.0 (0x5CE0_0100) is that of
-releases 1.1, 2.0 and 2.1. Revision 1.1 (0x5CE0_0101) is that of release 2.2 of the
-1,250 MHz grade, the only one with PARITY_STOP and the clear rule below. Elsewhere CTRL
+releases 1.0 and 1.1 of the 1,125 MHz line and releases 2.0 and 2.1 of the 1,250 MHz
+grade. Revision 1.1 (0x5CE0_0101) is that of release 1.2 of the 1,125 MHz line and
+release 2.2 of the grade, the only releases with PARITY_STOP and the clear rule below;
+the two lines behave the same at every register and pin in it. In revision 1.0 CTRL
 bit 3 reads 0 and ignores writes. The revision counts changes of the register map, not
-releases.
+releases, so one driver serves both lines by ID's revision.
 
 CTRL is written with byte lane 0 (``s_axi_wstrb[0]``), and STATUS bits 15:8 are
 cleared by writing 1 with byte lane 1. ``irq`` is high while (IRQ_DONE and DONE) or
@@ -240,22 +249,39 @@ set.
 
 The clear of a STATUS write is held for one ``axi_clk`` cycle, so the core domain sees
 it at two ``clk`` edges: the first rising ``clk`` edge after the ``axi_clk`` edge that
-accepts the write, and the next one. In release 2.2 the clear acts once, at the first
+accepts the write, and the next one. In revision 1.1 the clear acts once, at the first
 of the two edges, and an event of the same bit at either edge leaves the bit set. An
 event at the second edge sets the bit again one ``clk`` cycle after the clear, so the
 bit reads 0 in that one cycle, and ``irq``, which samples the bits at ``axi_clk``
 edges, can fall for one ``axi_clk`` cycle. Successive STATUS writes clear once each
-(the register file accepts a write at most every second ``axi_clk`` edge). DONE's event,
-and TILES's count, come at the first ``clk`` edge after the edge at which the end beat
-moves.
+(the register file accepts a write at most every second ``axi_clk`` edge). Each event
+comes at a fixed edge:
 
-Erratum of the 1,125 MHz line and of releases 2.0 and 2.1 of the grade: these clear at
-both edges. An event seen at the first edge sets the bit and the second edge clears it
-again, so the event is lost. An event at the second edge is kept. This holds for all
+========= =====================================================================================
+Bit       Edge at which its event sets it
+========= =====================================================================================
+DONE      the first ``clk`` edge after the edge at which the tile's end beat moves (TILES
+          counts at the same edge)
+OVERFLOW  the same edge as DONE, for the tile whose end beat reports the rejection
+ORDER     the same edge as DONE, for the tile whose end beat reports the keys out of order
+HEADER    the second ``clk`` edge after the edge at which the loader takes the unknown header;
+          with the loader waiting and its queue empty, that is the header's handshake
+PARITY    the third ``clk`` edge after the edge at which a lane's search reads its last probe,
+          where the search met the failing word at that probe or an earlier one, and the
+          second edge after the edge at which a lane's sequencer or drain reads a failing word
+========= =====================================================================================
+
+Erratum of revision 1.0 (releases 1.0 and 1.1 of the 1,125 MHz line, releases 2.0 and
+2.1 of the grade): these clear at both edges. An event seen at the first edge sets the
+bit and the second edge clears it again, so the event is lost. The bit is 1 in the one
+``clk`` cycle between the two edges, so ``irq`` can rise for one ``axi_clk`` cycle while
+STATUS reads 0 afterwards. An event at the second edge is kept. This holds for all
 five bits. Software can find a lost DONE, because TILES counts the end of every tile,
 and a lost OVERFLOW or ORDER in the tile's end beat, but a lost HEADER or PARITY cannot
 be found. Software that must not lose these clears a bit only while its event cannot
-come: PARITY and HEADER while the load channel is idle with ENABLE at 0, and DONE,
+come: HEADER and PARITY while ENABLE is 0 and BUSY reads 0, so that no block is read
+and no tile is computed or sent (PARITY's events come from the lanes' key-bank reads
+during a tile, and a header that waits inside is not taken while ENABLE is 0), and DONE,
 OVERFLOW and ORDER while no tile is in progress.
 
 Parity stop
@@ -265,9 +291,8 @@ While PARITY_STOP and STATUS.PARITY are both 1, the load channel behaves exactly
 with ENABLE at 0. ENABLE itself keeps its value and reads back as written, and ``irq``
 is not changed by the stop. Every ``axi_clk`` edge is also a ``clk`` edge. The stop
 begins at the ``clk`` edge at which the second of the two bits becomes 1: the edge at
-which STATUS.PARITY becomes 1, which is the third ``clk`` edge after the edge at which
-a lane reads the failing key-bank word, or the ``axi_clk`` edge that accepts the CTRL
-write for PARITY_STOP. It ends at the edge at which either bit becomes 0: the first edge of a
+which STATUS.PARITY becomes 1 (Registers gives it for each kind of read), or the
+``axi_clk`` edge that accepts the CTRL write for PARITY_STOP. It ends at the edge at which either bit becomes 0: the first edge of a
 STATUS clear of PARITY, or the ``axi_clk`` edge that accepts the CTRL write. There are
 four ways out: a STATUS write that clears PARITY, a CTRL write that clears PARITY_STOP,
 a core reset, which clears PARITY, and a control reset, which clears CTRL and with it
@@ -277,14 +302,24 @@ ENABLE and the stop reach the load channel with the same latency. ``ld_ready`` f
 header is a register computed from the enable of the cycle before, so a header offered in
 the first ``clk`` cycle after the edge at which the stop begins, or ENABLE falls, can
 still move, and ``ld_ready`` can offer a header again from the first ``clk`` edge after
-the edge at which the stop ends.
+the edge at which the stop ends. While the engine waits for a header, ``ld_ready`` is
+high in every other cycle, so a header offered in that first cycle moves only if
+``ld_ready`` is high in it.
 
 A block starts when the engine begins to read it, after its header has moved, which
 needs the enable, and a tile also waits for the previous tile's end beat. A header may
 move before its block starts (see Load channel) and then waits inside. It waits through
 the stop, does not set BUSY, and its block starts once the load channel is enabled
-again, so its data beats do not move before that. A block that has started is read to
-its end, and a tile in progress is computed and sent with its end beat.
+again, so its data beats do not move before that. If the enable is 1 in a ``clk`` cycle
+that begins at edge e, a waiting block starts at edge e+1 and its first data beat can
+move at edge e+3, so a stop that ends for a single cycle, when a PARITY clear meets a
+new PARITY event at its second edge, still starts the block. A block that has started
+is read to its end, and a tile in progress is computed and sent with its end beat.
+
+A core reset discards a header that waits inside, like a block in progress, and the
+engine then expects a header. The scratchpad must begin again at a header after a core
+reset; beats that continue the discarded block are taken as headers, and one whose bits
+[95:88] name a known kind starts a block.
 
 The register file accepts one write and one read at a time. The write address and data
 may arrive in either order or together, and the write is accepted when both are present.
@@ -333,8 +368,12 @@ The 1,250 MHz grade
 -------------------
 
 The grade has the same ports, streams, registers and resets, and every pin behaves the
-same cycle for cycle, with ``clk`` at 800 ps and ``axi_clk`` at 1,600 ps. Release 2.2
-differs only in ID, CTRL bit 3 and the clear rule, as given under Registers. Inside the
+same cycle for cycle in functional use, with ``clk`` at 800 ps and ``axi_clk`` at
+1,600 ps. Release 2.2 differs from release 2.1 in functional use only in ID, CTRL bit 3
+and the clear rule, as given under Registers, and so does release 1.2 from release 1.1:
+releases 1.2 and 2.2 are the two lines at revision 1.1. In test the lines differ, since
+the chains take each release's spare flops: the grade's chain lengths are in the
+integration notes, and release 1.2's in the table of scan chains above. Inside the
 top, ``st_ready`` drives one gate, which enables the store register's clock and its
 other uses, and the handshake registers stand beside their pins. A pin trace of all
 13 runs of the locked testbench on the grade's RTL equals the 1,125 MHz RTL's with the

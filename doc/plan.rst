@@ -884,22 +884,26 @@ r12-place r12-clock r12-scan r12-route r12-final``, run on 24 December):
   load and store pin registers and of chain 10's head take none (15 leaves excluded).
 - scan: the new flops between the two chain neighbours where each adds the least wire.
   Traced from the netlist, chain 10 goes from 3,234 flops (true at the port) to 3,256
-  (true) and chain 11 from 67 (inverted) to 71 (inverted); the scan check of the final
-  netlist has not been run yet.
+  (true) and chain 11 from 67 (inverted) to 71 (inverted). The scan check of the final
+  netlist shifts every chain (``make checks-r12``).
 - route: the 280 nets that the change touched, with the clock tree's other wires fixed,
   and no routing violation left. With every signal wire fixed, the router found no
   access to seven pins of new cells that stand under neighbours' wires, so other signal
   wires are left free. Against the start, 343 nets changed, the 63 beyond the change's
-  own moved by the router beside new cells; the reason for each is not yet recorded.
+  own moved by the router beside new cells. ``make r12-record`` lists each changed net
+  with its reason.
 - final: the flow's final report and GDS.
 
 These are the figures of the first layout (run ``r12-first``). Its partial sign-off failed
 on slew, hold, setup, port buffers and the frozen clock tree, and the fixes went into the
 stages, not into a repair on the routed database (record *Release 1.2*): a BUFx4 for each
 start net that feeds the comparison's gates (85), hold buffers in front of ``clear_seen``
-and four other registers (18), an input buffer for ``s_axi_wdata[3]``, new flops stitched
+and four other registers (18), input buffers for ``s_axi_wdata[3]`` and ``test_mode``,
+whose port nets the start reads through no buffer of its own (2), new flops stitched
 beside chain flops of their own leaf, and the frozen check's exception of the 26 new
-sinks. The sixth layout (run ``r12-sixth``, 354 cells added, 440 nets changed) passes
+sinks. The netlist stage's count therefore goes from 249 to 354 cells (249 + 85 + 18 + 2).
+The sixth layout (run ``r12-sixth``, 440 nets changed: 239 new, 149 that gained or lost a
+pin, and 52 neighbours that the router moved beside a new cell or a new wire) passes
 equivalence, frozen, placement, electrical, slack (+16.2 ps setup, +1.0 ps hold), clocks
 and routing. A repair stage on the routed database for what the whole sign-off finds is
 not written.
@@ -909,8 +913,11 @@ One SDFHx1 was hung on the leaf ``clknet_leaf_11_clk`` (26 sinks), with every ot
 signal wire fixed, and routed incrementally. The leaf kept all 299 items of its old wire,
 and the router added 10 for the new branch, so the wire grew from 30.75 to 31.01 um. The
 new flop stood on a decap's site without regard to its neighbours, so its own pins were
-left with 10 violations, which the trial did not judge. A new clock sink can therefore get a
-stub with the leaf's wire held, as R12-1 asks.
+left with 10 violations, which the trial did not judge, so it shows the wire kept, not a
+clean stub. The clock stage of the change puts each new flop on a legal site in the fill,
+and the routing stage's stubs left no violation (``r12-sixth``). A new clock sink can
+therefore get a stub with the leaf's wire held, which the design review asks for
+(row R12-1).
 
 The next metal-only change of the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -931,9 +938,31 @@ Verification
 - Bench: the 1,125 MHz line's bench with ``grade/eco22_tb.patch``, which applies to it
   without fuzz. ``make bench-r12`` passes 19 of 19 runs on release 1.2's RTL, ``make
   bench-r12-on-r11`` sees both clear runs fail on release 1.1's RTL at a clear's first
-  edge, and ``make bench-r12-chain`` passes the chained run (sign-off's twelfth) on 1.2 and
-  sees it fail on 1.1.
+  edge. Sign-off's bench takes at most twelve runs, and release 1.1's configuration
+  has twelve already (eleven locked runs and the parity run), so release 1.2's twelfth
+  run, ``release22``, chains the parity run with the six runs of the clear and the stop. ``make bench-r12-chain`` passes that run on 1.2 and sees
+  it fail on 1.1.
 - Pin trace: ``make check-trace-r12`` compares release 1.2's RTL with release 1.1's in
   every cycle of the 13 locked runs. Only the register test differs, in 72 cycles of ID
   bit 0 and 290 cycles of CTRL bit 3. No event met a clear in these runs.
+- The two lines: ``make check-trace-lines`` compares every pin of the 19 runs of release
+  1.2's bench on release 1.2's RTL and on the grade's release 2.2 RTL, which must be
+  equal in every cycle.
+- Review runs: ``eco/r12_review_tb.patch`` adds seven runs to a copy of release 1.2's
+  bench, kept apart from the bench that sign-off runs, for the event edges and load
+  channel cases that the review of the specification raised (design review, V12 rows).
+  ``make bench-r12-review`` runs them on release 1.2's RTL, and ``make
+  bench-r12-review-on-r11`` sees the three first-edge clear runs (OVERFLOW, ORDER and
+  HEADER) lose their event on release 1.1's.
 - The weight port's spare entry: ``make proof-weight-port`` (see the design review).
+- Sign-off: the configuration ``sce_top_eco2`` includes the top's locked limits, reads
+  release 1.1's lane and the array through their views, takes the synthesis of the
+  changed RTL as the reference of its equivalence check, runs the patched bench, and
+  holds the layout to release 1.1's final top by its frozen check, with the ports, pins,
+  pin order, outline, placement and clock tree kept and the 26 new clock sinks excepted
+  by name with the reason. ``make signoff`` runs it after release 1.1's configurations
+  and then ``make checks-r12``.
+- The RTL and bench patches are release 2.2's own files (``grade/rtl_eco22.patch`` and
+  ``grade/eco22_tb.patch``), read by both lines, so an edit of either changes both
+  releases. Release 2.2 is released, so neither file may change; ``scripts/compare_builds.sh``
+  at a release commit compares both lines' changed tops with their release builds.

@@ -120,3 +120,17 @@ sce_top_eco,setup_slack_ns,0.033813
 sce_top_eco,synth_cells,11148
 sce_top_eco,timed_endpoints,16250
 sce_top_eco,wire_length_um,405468
+sce_top_eco2,bench_cycles_per_voxel,20.66
+sce_top_eco2,cell_area_um2,2524.82
+sce_top_eco2,core_area_um2,22078.6
+sce_top_eco2,die_area_um2,92250.9
+sce_top_eco2,excepted_endpoints,632
+sce_top_eco2,exceptions,8
+sce_top_eco2,hold_slack_ns,0.001017
+sce_top_eco2,max_delays_ns,5.444
+sce_top_eco2,period_ns,0.889
+sce_top_eco2,power_mw,149.017
+sce_top_eco2,setup_slack_ns,0.016162
+sce_top_eco2,synth_cells,11204
+sce_top_eco2,timed_endpoints,16317
+sce_top_eco2,wire_length_um,411643
