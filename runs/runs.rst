@@ -528,3 +528,25 @@ something are beside this file.
      - 0 (deck)
      - unchanged
      - ``eco-1.2.rst``
+   * - r12-record-1
+     - f57b1b8
+     - sce_top (release 1.2)
+     - whole sign-off of sce_top_eco2 with --record, after sce_lane_eco's own run: FAIL, 29 passed; levels found no run of the array, whose power then came from Liberty alone (124.29 mW); the row was not kept
+     - +16.2
+     - 0
+     - +1.0
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``eco-1.2.rst``
+   * - r12-record-2
+     - f57b1b8
+     - sce_top (release 1.2)
+     - whole sign-off of sce_top_eco2 with --record, after the array's whole run: SIGNOFF PASS, 30 passed, power 149.02 mW; its row is in ``signoff.csv``
+     - +16.2
+     - 0
+     - +1.0
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``eco-1.2.rst``
