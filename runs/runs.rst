@@ -550,3 +550,14 @@ something are beside this file.
      - 0 (deck)
      - unchanged
      - ``eco-1.2.rst``
+   * - release-1.2
+     - e1b3091
+     - all six configurations (release 1.2)
+     - make signoff --release from a clean clone, 8 threads: SIGNOFF PASS at sce_lane, sce_mac, sce_top, sce_lane_eco, sce_top_eco and sce_top_eco2; ended by the session's end during checks-r12, after bench-r12, bench-r12-on-r11 and bench-r12-chain
+     - +16.2
+     - 0
+     - +1.0
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``release-1.2.rst``
