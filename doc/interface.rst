@@ -115,7 +115,8 @@ weights     0x02     [0] weight bank written
 =========== ======== ====================================================================
 
 A header of any other kind sets ``STATUS.HEADER`` and is dropped, and the next beat is
-read as a header. All other header bits are ignored.
+read as a header. With the loader waiting and its queue empty, the next header can move
+at the fourth edge after the unknown one. All other header bits are ignored.
 
 A tile block is followed by N voxel beats, in strictly increasing key order:
 
@@ -198,7 +199,8 @@ increasing set the order flag, and the tile's results are then undefined.
 
 A weights block may be loaded into the bank that the running tile does not use while
 that tile computes. The data of a weights block for the bank in use waits until the
-tile's end beat has been sent, so weights never change under a running tile. The data
+tile's end beat has been sent, so weights never change under a running tile. A rejected
+tile holds its bank in the same way. The data
 of a tile waits until the previous tile's end beat has been sent, and the data of any
 block waits while a tile's voxels are still being taken. Only the header may move
 earlier. The order of blocks on the load channel is the order in which they take
@@ -220,7 +222,10 @@ Address   Name     Bits   Access   Function
 \                  1      RW       IRQ_DONE: ``irq`` follows STATUS.DONE
 \                  2      RW       IRQ_ERROR: ``irq`` follows the four error bits
 \                  3      RW       PARITY_STOP: the load channel stops while PARITY is set (1.2, 2.2)
-0x08      STATUS   0      RO       BUSY: a block is being read, or a tile is being computed or sent
+0x08      STATUS   0      RO       BUSY: a block is being read, or a tile is being computed or sent,
+                                   from the edge at which a block starts to the edge at which its
+                                   tile's DONE is set, or the second edge after a weights block's
+                                   last beat moves
 \                  1      RO       CORE_RESET: the core is in reset
 \                  8      W1C      DONE: an end beat has been sent
 \                  9      W1C      OVERFLOW: a tile was rejected
@@ -265,7 +270,9 @@ DONE      the first ``clk`` edge after the edge at which the tile's end beat mov
 OVERFLOW  the same edge as DONE, for the tile whose end beat reports the rejection
 ORDER     the same edge as DONE, for the tile whose end beat reports the keys out of order
 HEADER    the second ``clk`` edge after the edge at which the loader takes the unknown header;
-          with the loader waiting and its queue empty, that is the header's handshake
+          with the loader waiting and its queue empty, that is the header's handshake; for a
+          header that waited inside, the first ``clk`` edge after the edge at which ENABLE
+          rises or the stop ends
 PARITY    the third ``clk`` edge after the edge at which a lane's search reads its last probe,
           where the search met the failing word at that probe or an earlier one, and the
           second edge after the edge at which a lane's sequencer or drain reads a failing word
@@ -308,10 +315,14 @@ high in every other cycle, so a header offered in that first cycle moves only if
 
 A block starts when the engine begins to read it, after its header has moved, which
 needs the enable, and a tile also waits for the previous tile's end beat. A header may
-move before its block starts (see Load channel) and then waits inside. It waits through
+move before its block starts (see Load channel) and then waits inside. At most one header
+waits inside, and the next header moves only once that block has started. It waits through
 the stop, does not set BUSY, and its block starts once the load channel is enabled
-again, so its data beats do not move before that. If the enable is 1 in a ``clk`` cycle
-that begins at edge e, a waiting block starts at edge e+1 and its first data beat can
+again, so its data beats do not move before that. A block waits from the cycle that
+begins one edge after its header moves, one edge after the end beat that it waits for,
+and, for a weights block behind a tile's voxels, five edges after the tile's last voxel
+moves. If the enable is 1 in a ``clk`` cycle in which a block waits, beginning at edge e,
+a waiting block starts at edge e+1 and its first data beat can
 move at edge e+3, so a stop that ends for a single cycle, when a PARITY clear meets a
 new PARITY event at its second edge, still starts the block. A block that has started
 is read to its end, and a tile in progress is computed and sent with its end beat.
@@ -326,7 +337,8 @@ may arrive in either order or together, and the write is accepted when both are 
 While a write waits for its other half, the ready of the half already taken stays low,
 so the next write's halves are not taken before the write has both.
 A read and a write that are accepted in the same ``axi_clk`` cycle are ordered read
-first: the read returns the value from before the write.
+first: the read returns the value from before the write. A read returns STATUS and TILES
+as they stand after the ``clk`` edge before the ``axi_clk`` edge that accepts it.
 
 Resets
 ------
