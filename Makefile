@@ -71,3 +71,4 @@ handoff: layout-final
 	done
 include eco/eco.mk eco/eco12.mk
 include grade/grade.mk
+include eco/reset_bench.mk

@@ -642,7 +642,9 @@ module lane_probe #(
   // ASSERTIONS
   // An uncontended search that is granted a bank from the request register and ends after
   // its first probe reaches the response port register four edges after the request
-  // register (hit) or three (miss).
+  // register (hit) or three (miss). Each check samples up to two earlier edges, which disable
+  // iff does not cover, so it also asks for the core out of reset at those edges: a short
+  // core reset discards the search in between.
   logic uncontended [2];
   logic bypass_hit [2];
   logic bypass_miss [2];
@@ -655,15 +657,18 @@ module lane_probe #(
     assign bypass_miss[b] = compare_valid[b] && compare_bypass[b] && finish[b] && !bank_hit[b] && uncontended[b];
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(request_valid && take_new[b], 2) |-> compare_valid[b] && compare_bypass[b]);
+      $past(request_valid && take_new[b], 2) && $past(rst_n, 2) === 1'b1 && $past(rst_n, 1) === 1'b1
+        |-> compare_valid[b] && compare_bypass[b]);
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(bypass_hit[b], 2) |-> rsp_out_valid && rsp_out_data[64]
-        && rsp_out_data[70:65] == $past({compare_search[b].tag, compare_search[b].tap}, 2));
+      $past(bypass_hit[b], 2) && $past(rst_n, 2) === 1'b1 && $past(rst_n, 1) === 1'b1
+        |-> rsp_out_valid && rsp_out_data[64]
+          && rsp_out_data[70:65] == $past({compare_search[b].tag, compare_search[b].tap}, 2));
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(bypass_miss[b], 1) |-> rsp_out_valid && !rsp_out_data[64]
-        && rsp_out_data[70:65] == $past({compare_search[b].tag, compare_search[b].tap}, 1));
+      $past(bypass_miss[b], 1) && $past(rst_n, 1) === 1'b1
+        |-> rsp_out_valid && !rsp_out_data[64]
+          && rsp_out_data[70:65] == $past({compare_search[b].tag, compare_search[b].tap}, 1));
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -84,10 +84,12 @@ module sce_xbar_network #(
   // ONE-CYCLE HOP
   // A beat that enters an empty source buffer, finds its destination register free and meets
   // no other source for it must be in that register one cycle later (remote request latency).
+  // The attempt also needs the core out of reset at its own edge: disable iff reads rst_n as it
+  // stands after that edge, when a one-cycle core reset has already ended.
   for (genvar source = 0; source < 4; source++) begin : g_check_source
     for (genvar dest = 0; dest < 4; dest++) begin : g_check_dest
       a_one_cycle_hop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (in_valid[source] && in_ready[source] && in_dest[source] == 2'(dest) && out_free[dest]
+        (rst_n === 1'b1 && in_valid[source] && in_ready[source] && in_dest[source] == 2'(dest) && out_free[dest]
           && (request[dest] & ~(4'b0001 << source)) == 4'b0000)
         |=> (out_valid[dest] && out_data[dest] == $past(in_data[source]) && in_ready[source]));
     end
