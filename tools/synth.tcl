@@ -68,13 +68,6 @@ read_sdc -read_dir /opt/signoff $sdc
 # so the estimate of the tree is replaced by a latency of 0 at every register.
 set_clock_latency 0 [all_clocks]
 
-# The SDC names the driver pin of each reset synchronizer's bypass, which has no cell
-# before mapping, so the same false path is given here on the nets.
-set bypass [get_nets -quiet {core_rst_n control_rst_n}]
-if {[llength $bypass]} {
-  set_false_path -setup -from [get_ports {rst_n axi_rst_n}] -through $bypass
-}
-
 # An always-open gate would else be dropped.
 set gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $gates]} {
