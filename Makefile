@@ -36,39 +36,29 @@ early: synth
 	done; \
 	test $$failed -eq 0
 
-# Every level from a clean checkout to GDS and its hand-off views, then the
-# whole sign-off of each level, one run at a time (the top needs most of the
-# memory), and the project's own checks. SIGNOFF_CONFIGS_EXTRA adds the
-# late change's configurations, and SIGNOFF_FLAGS=--record writes the runs'
-# figures to runs/signoff.csv.
+# The current release of the 1,125 MHz line from a clean checkout to GDS and its
+# hand-off views, ECOs included, then the whole sign-off of each configuration,
+# one run at a time (the top needs most of the memory), and the project's own
+# checks. flow/releases.mk names the configurations and checks, and
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS  = $(LEVELS) $(SIGNOFF_CONFIGS_EXTRA)
 
-signoff: synth layout-final handoff
+signoff: handoff
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory checks || failed=1; \
-	$(foreach target,$(CHECKS_EXTRA),$(MAKE) --no-print-directory $(target) || failed=1;) \
+	$(foreach target,$(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(target) || failed=1;) \
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# Per level: GDS, abstract LEF, Liberty at each corner, netlist, parasitics
-# and the constraints of both modes
+# Per level of the release: GDS, abstract LEF, Liberty at each corner, netlist,
+# parasitics, the constraints of both modes and the scan chain list
 HANDOFF ?= build/handoff
 
 .PHONY: handoff
-handoff: layout-final
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef $(HANDOFF)/$$level/ || exit 1; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_slow.lib \
-	    build/$$level/abstract/$${level}_typical.lib build/$$level/abstract/$${level}_fast.lib $(HANDOFF)/$$level/ || exit 1; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	  echo "$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
-	done
+
 include eco/eco.mk eco/eco12.mk
 include grade/grade.mk
-include eco/reset_bench.mk
+include eco/reset_bench.mk flow/releases.mk

@@ -7,6 +7,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# PIN PHASE
+# The chip delivers clk and axi_clk with their rising edges in phase at the
+# pins within 20 ps either way, so every path between the two clocks carries
+# that on top of the clocks' own uncertainty.
+set_clock_uncertainty -setup 47 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 47 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

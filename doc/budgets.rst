@@ -104,12 +104,26 @@ top's arrival at a partition's ``clk`` pin plus that equal to the top's mean,
 partition's insertion                                within 30 ps
 arrival of any port register against its level's     30 ps
 mean
+mean arrival at the top's ``axi_clk`` registers      equal to the mean of
+                                                     ``clk``'s, within 10 ps
 ==================================================== =========================
 
 The 5% derate applies to the part of the tree that two registers do not share. On a
 crossing path that is about the partition's own 200 ps and 100 ps of the top's
 branch, so each crossing loses about 30 ps of setup and 30 ps of hold to derates,
 which the 35% and 40% inside parts absorb.
+
+The top's two clocks reach its registers through trees of their own, and the chip
+delivers both pins early by one insertion, with their rising edges in phase within
+20 ps (integration notes, Clocks and timing). Each port counts its budget from its own
+clock's mean arrival, so the two means must agree. The ``axi_clk`` tree alone reaches
+its 70 registers in about 65 ps at the slow corner, against about 270 ps for ``clk``,
+which the partitions set, so delay stages in front of its root make up the difference.
+Paths between the two clocks carry the 20 ps of phase on top of the clock uncertainty,
+47 ps for setup and 28 ps for hold, and they lose the 5% derate on both trees, about
+28 ps each way at the slow corner. The paths from ``axi_clk`` into the core had been
+timed with ``axi_clk`` about 200 ps early, which the hold buffers on them then made up;
+in trees that are balanced they need none.
 
 The scratchpad port leaves 311 ps inside the top. An input needs its buffer and a
 short wire (about 50 ps), setup (about 20 ps), the 27 ps uncertainty, up to 30 ps of

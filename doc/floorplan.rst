@@ -189,7 +189,9 @@ u_lane3    95.1         -11.2        62.3         -5.7
 The top's registers of ``clk`` are reached at 258.6 to 271.0 ps (mean
 263.8 ps) at the slow corner, under the 320 ps limit, and the registers on
 port paths lie within 5.6 ps of the mean at the slow corner and 6.1 ps at
-the fast one. ``axi_clk`` has a tree of its own for its 69 registers.
+the fast one. ``axi_clk`` has a tree of its own for its 69 registers. In the
+tops of releases 1.3 and 2.3, 17 delay stages in front of that tree's root bring
+its mean arrival to within 7 ps of ``clk``'s (budgets, Clock insertion).
 
 Routing
 ^^^^^^^

@@ -178,8 +178,6 @@ eco-clean:
 # SIGN-OFF
 # make signoff builds the change after the frozen levels and signs off the
 # changed lane, then the frozen top on the changed lane's views.
-SIGNOFF_CONFIGS_EXTRA = sce_lane_eco sce_top_eco
-signoff: eco eco-tb
 
 # PATCHED TESTBENCH
 # The bench, its SRAM model and the reference model are patched in copies beside the
@@ -270,7 +268,6 @@ checks-eco: eco-rtl
 	echo "change: $$(( $(words $(ECO_CHECK_TARGETS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-CHECKS_EXTRA = checks-eco check-chain-table-1125
 
 # HAND-OFF VIEWS OF THE CHANGE
 # The changed lane's views, the top's GDS merged with it and the top's views written
@@ -290,4 +287,3 @@ handoff-eco: eco
 	  constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(HANDOFF)/eco/sce_top/
 	@for level in sce_lane sce_top; do echo "eco/$$level: $$(ls $(HANDOFF)/eco/$$level | tr '\n' ' ')"; done
 
-handoff: handoff-eco

@@ -405,14 +405,6 @@ handoff-r12: r12
 	  $(HANDOFF)/r12/sce_top/change/
 	@for folder in sce_top sce_top/change; do echo "r12/$$folder: $$(ls $(HANDOFF)/r12/$$folder | tr '\n' ' ')"; done
 
-handoff: handoff-r12
-
-# SIGN-OFF
-# make signoff builds the change after release 1.1 and signs off the changed top
-# after release 1.1's configurations
-SIGNOFF_CONFIGS_EXTRA += sce_top_eco2
-CHECKS_EXTRA += checks-r12
-signoff: r12 r12-tb
 
 # PICTURE OF THE WHOLE TOP
 # Every cell of the changed top from its DEF, the change's own cells in red and

@@ -84,54 +84,36 @@ checks-1250: grade-rtl grade-r22-rtl
 	test $$failed -eq 0
 
 # BUILD AND SIGN-OFF
-# Every level of the grade from RTL to GDS and its views, then release 2.2's
-# change of the top in metal, the whole sign-off of each configuration, one run
-# at a time, and the project's checks on release 2.2.
-GRADE_CONFIGS := sce_lane_1250 sce_mac_1250 sce_top_1250 sce_top_1250_eco
+# Every level of the grade from RTL to GDS and its views: the partitions here,
+# release 2.3's top in flow/releases.mk. Then the whole sign-off of each
+# configuration, one run at a time, and the project's checks on release 2.3.
+GRADE_CONFIGS := sce_lane_1250 sce_mac_1250 sce_top_1250_r23
 
 .PHONY: grade-layout signoff-1250 handoff-1250
 grade-layout: grade-rtl
 	$(MAKE) --no-print-directory GRADE=1250 synth layout-final
 
-signoff-1250: grade-layout grade-eco22 grade-r22-synth grade-r22-tb handoff-1250 eco-tb
+signoff-1250: grade-r23 grade-r22-tb eco-tb handoff-1250
 	@failed=0; \
 	for config in $(GRADE_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory checks-1250 || failed=1; \
+	$(MAKE) --no-print-directory checks-r23 || failed=1; \
 	test $$failed -eq 0
 
-# HAND-OFF VIEWS
-# Per level of release 2.2: GDS, netlist, parasitics, abstract LEF, Liberty at
-# each corner, the constraints of both modes and the scan chain list. The
-# partitions are release 2.1's; the top is the change's, whose chains are
-# release 2.1's, with its database, DEF and record beside it.
-handoff-1250: grade-layout grade-eco22 eco22-record
-	@for level in sce_lane sce_mac sce_top; do \
-	  folder=$$(if [ $$level = sce_top ]; then echo $(GRADE_ECO22_TOP); else echo $(GRADE_BUILD)/$$level; fi); \
-	  mkdir -p $(HANDOFF)/g1250/$$level; \
-	  cp $$folder/6_final.gds $$folder/6_final.v $$folder/6_final.spef \
-	    $$folder/abstract/$$level.lef $$folder/abstract/$${level}_slow.lib \
-	    $$folder/abstract/$${level}_typical.lib $$folder/abstract/$${level}_fast.lib \
-	    $(GRADE_BUILD)/$$level/reports/scan_chains.txt constraints/$${level}_1250_func.sdc \
-	    constraints/$${level}_shift.sdc $(HANDOFF)/g1250/$$level/ || exit 1; \
-	  echo "g1250/$$level: $$(ls $(HANDOFF)/g1250/$$level | tr '\n' ' ')"; \
-	done
-	@mkdir -p $(HANDOFF)/g1250/sce_top/change
-	@cp $(GRADE_ECO22_TOP)/6_final.odb $(GRADE_ECO22_TOP)/6_final.def $(GRADE_ECO22_TOP)/reports/eco22_changes.rpt \
-	  $(GRADE_ECO22_TOP)/reports/eco22_record.txt $(HANDOFF)/g1250/sce_top/change/
-	@echo "g1250/sce_top/change: $$(ls $(HANDOFF)/g1250/sce_top/change | tr '\n' ' ')"
+handoff-1250: handoff-r23
 
 # PINS AND OUTLINES
-# The grade's abstracts and top against release 1.1's: every pin on the same
-# layer and shapes, the same outlines, and the partitions in the same places.
-# The self-test moves one pin of the lane's abstract and must fail.
+# The grade's abstracts and top against the 1,125 MHz line's: every pin on the
+# same layer and shapes, the same outlines, and the partitions in the same
+# places. The self-test moves one pin of the lane's abstract and must fail.
 GRADE_PIN_REFERENCE_sce_lane := $(ECO_SCAN_LANE)/abstract/sce_lane.lef
 GRADE_PIN_REFERENCE_sce_mac  := build/sce_mac/abstract/sce_mac.lef
-GRADE_PIN_REFERENCE_sce_top  := $(ECO_SCAN_BUILD)/sce_top/6_final.def
+GRADE_PIN_REFERENCE_sce_top   = $(R13_LAYOUT)/sce_top/6_final.def
+GRADE_RELEASE_TOP             = $(GRADE_R23_LAYOUT)/sce_top
 
 .PHONY: check-pins-1250
-check-pins-1250: layout-final eco
+check-pins-1250:
 	@mkdir -p $(GRADE_CHECKS)
 	@sed '0,/^\( *RECT \)\([0-9.]*\)/s//\1999.0/' $(GRADE_PIN_REFERENCE_sce_lane) > $(GRADE_CHECKS)/moved_pin.lef
 	@if python3 scripts/compare_pins.py --macro sce_lane --lef $(GRADE_PIN_REFERENCE_sce_lane) \
@@ -144,8 +126,7 @@ check-pins-1250: layout-final eco
 	  reference=$$(case $$level in sce_lane) echo $(GRADE_PIN_REFERENCE_sce_lane);; *) echo $(GRADE_PIN_REFERENCE_sce_mac);; esac); \
 	  python3 scripts/compare_pins.py --macro $$level --lef $$reference $(GRADE_BUILD)/$$level/abstract/$$level.lef || failed=1; \
 	done; \
-	python3 scripts/compare_pins.py --def $(GRADE_PIN_REFERENCE_sce_top) $(GRADE_BUILD)/sce_top/6_final.def || failed=1; \
-	python3 scripts/compare_pins.py --def $(GRADE_PIN_REFERENCE_sce_top) $(GRADE_ECO22_TOP)/6_final.def || failed=1; \
+	python3 scripts/compare_pins.py --def $(GRADE_PIN_REFERENCE_sce_top) $(GRADE_RELEASE_TOP)/6_final.def || failed=1; \
 	test $$failed -eq 0
 
 # BENCH

@@ -21,7 +21,7 @@ check-test-enable-1250:
 	  && echo "PASS test enable selftest: $(GRADE_TEST_ENABLE_GATE) tied to 0 fails" \
 	  || { cat $(GRADE_CHECKS)/test_enable_selftest.log; exit 1; }; fi
 	@failed=0; \
-	for netlist in $(foreach level,sce_lane sce_mac sce_top,$(GRADE_BUILD)/$(level)/6_final.v) $(GRADE_ECO22_TOP)/6_final.v; do \
+	for netlist in $(foreach level,sce_lane sce_mac,$(GRADE_BUILD)/$(level)/6_final.v) $(GRADE_RELEASE_TOP)/6_final.v; do \
 	  python3 scripts/check_test_enable.py $$netlist || failed=1; \
 	done; \
 	test $$failed -eq 0

@@ -62,6 +62,10 @@ export TOP_CLOCK_TRIM_CELL  = BUFx2_ASAP7_75t_SL
 export TOP_CLOCK_LATE  = 8
 export TOP_CLOCK_EARLY = 8
 export TOP_CLOCK_LIMIT = 300
+export TOP_CONTROL_DELAY_CELL = BUFx12f_ASAP7_75t_SL
+# Sign-off read the gap between the two trees of release 1.2's routed top at
+# 229.5 ps at SS, where the placement estimate reads 215.5
+export TOP_CONTROL_SCALE = 1.065
 
 # ROUTING
 # Clock wires keep to M5 and above, whose resistance the tree was built for

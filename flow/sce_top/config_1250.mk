@@ -27,8 +27,19 @@ export TOP_PORT_CELLS  = ld_ready u_load_port.ready_reg* st_valid u_drain.st_val
 	st_ready u_drain.u_store_gate.*
 export TOP_STORE_GATE  = u_drain.u_store_gate.u_icg ICGx4_ASAP7_75t_SL
 
+# CLOCK TREE
+# Sign-off read the gap between the two trees of release 2.3's first layout
+# at 203 ps at SS, where the estimate at the tree read 212.4
+export TOP_CONTROL_SCALE = 0.955
+
 # ROUTING
-# Hold is repaired once more after detailed routing, on the extracted wires
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/scripts/route_hold_repair.tcl
-export ROUTE_HOLD_MARGIN     = 8
+# Hold is repaired once more after detailed routing, on the extracted wires.
+# Sign-off times an input against the register nearest the mean arrival at
+# each corner, and read st_ready's hold into the drain 15 ps worse at FF than
+# the flow (release 2.3's first layout), so input paths get a wider margin.
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_ROOT)/scripts/route_hold_repair.tcl
+export ROUTE_HOLD_MARGIN      = 8
+export ROUTE_PORT_HOLD_MARGIN = 25
+export ROUTE_PORT_HOLD_CELL   = BUFx2_ASAP7_75t_R
+export ROUTE_PORT_SETUP_KEEP  = 40
 export ROUTE_HOLD_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules

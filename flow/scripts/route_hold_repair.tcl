@@ -31,6 +31,32 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
+# INPUT PORTS
+# Endpoints of input paths below ROUTE_PORT_HOLD_MARGIN get a buffer before
+# their pin, one a round, where their setup slack keeps ROUTE_PORT_SETUP_KEEP
+if { [info exists ::env(ROUTE_PORT_HOLD_MARGIN)] } {
+  set port_buffers 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set added 0
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $::env(ROUTE_PORT_HOLD_MARGIN)] {
+      set pin [get_property $path endpoint]
+      set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ROUTE_PORT_SETUP_KEEP) } {
+        continue
+      }
+      insert_buffer -buffer_cell $::env(ROUTE_PORT_HOLD_CELL) -load_pins [list $pin] \
+        -buffer_name port_hold -net_name port_hold
+      incr added
+    }
+    incr port_buffers $added
+    if { $added == 0 } {
+      break
+    }
+  }
+  utl::info FLW 966 "$port_buffers buffers before the endpoints of input paths"
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if { [dict exists $cells [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {

@@ -122,6 +122,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CONTROL CLOCK BALANCE
+# The axi_clk tree reaches its registers far sooner than the clk tree reaches
+# the top's own registers, and the chip delivers both pins early by one
+# insertion. Delay stages go in front of the axi_clk tree's root, one at a
+# time, until they make up the gap between the two means at the slow corner,
+# scaled by TOP_CONTROL_SCALE, since sign-off's extraction of the routed top
+# reads the gap wider than this estimate.
+proc control_mean_arrival { scene } {
+  set times {}
+  foreach pin [all_registers -rise_clock axi_clk -edge_triggered -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if { [regexp {\(axi_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+      lappend times [expr { ($early + $late) / 2.0 }]
+    }
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+proc control_gap { } {
+  set offsets [partition_clock_offsets]
+  return [expr { [dict get $offsets slow mean] - [control_mean_arrival slow] }]
+}
+
+set control_net [[$block findBTerm axi_clk] getNet]
+set control_root [lindex [lmap iterm [$control_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0]
+lassign [[$control_root getInst] getLocation] root_x root_y
+set control_master [[ord::get_db] findMaster $::env(TOP_CONTROL_DELAY_CELL)]
+set start_gap [control_gap]
+set needed [expr { $start_gap * $::env(TOP_CONTROL_SCALE) }]
+set made 0
+set step 0
+set control_stages 0
+while { $needed - $made > $step / 2.0 && $control_stages < 40 } {
+  set inst [odb::dbInst_create $block $control_master control_clock_delay_$control_stages]
+  set out [odb::dbNet_create $block control_clock_delay_${control_stages}_clk]
+  $out setSigType CLOCK
+  $control_root disconnect
+  $control_root connect $out
+  [$inst findITerm Y] connect $out
+  [$inst findITerm A] connect $control_net
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+  lappend ::clock_balance_cells $inst
+  set control_root [$inst findITerm A]
+  incr control_stages
+  estimate_parasitics -placement
+  set step [expr { $start_gap - [control_gap] - $made }]
+  set made [expr { $start_gap - [control_gap] }]
+}
+utl::info FLW 962 [format "%d delay stage(s) in front of the axi_clk tree make up %.1f of %.1f ps at the slow corner" \
+  $control_stages $made $needed]
+
 # Repair must keep these cells as they are
 foreach inst $::clock_balance_cells {
   $inst setDoNotTouch 1

@@ -11,7 +11,8 @@ if { [info exists ::env(LAYOUT_TOP_PLACE_HOOK)] } {
 # ld_ready and st_valid low in reset are moved beside their south pins, and
 # the control reset synchronizer beside axi_rst_n. The scratchpad outputs
 # have only 311 ps inside the top, so these cells must not wander into the
-# strip, and core_rst_n keeps its three loads off the reset's buffer tree.
+# strip, and the bypass's output keeps its three loads off the reset's buffer
+# tree. Synthesis names the bypass cell but not always its output net.
 # Detailed placement legalizes them where they are put.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,8 +81,12 @@ proc synchronizer_cells { pattern } {
   return [lsort -unique $cells]
 }
 
+set bypass [$block findInst u_core_reset.u_bypass]
+if { $bypass == "NULL" } {
+  utl::error FLW 951 "no core reset bypass u_core_reset.u_bypass"
+}
 set core_reset [concat [port_cells rst_n] [synchronizer_cells *u_core_reset?u_sync?*]]
-lappend core_reset [driver_of [$block findNet core_rst_n]]
+lappend core_reset $bypass
 set core_reset [lsort -unique $core_reset]
 lassign [port_location rst_n] x y
 move_beside $core_reset $x $south_y
@@ -90,7 +95,6 @@ move_beside $core_reset $x $south_y
 # which sits at the west edge. Case analysis holds its net, so repair never
 # sizes it, and its slew at the south bypass was 0.35 ns. That bypass gets an
 # inverter of its own beside it.
-set bypass [driver_of [$block findNet core_rst_n]]
 foreach iterm [$bypass getITerms] {
   if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
     continue
@@ -122,5 +126,5 @@ lassign [port_location axi_rst_n] x y
 move_beside $control_reset [expr { [$core xMin] + 2 * $row_height }] [expr { $y - $y % $row_height }]
 
 # Repair must not buffer the net, or the two gates would sit behind the tree
-[$block findNet core_rst_n] setDoNotTouch 1
+[[$bypass findITerm Y] getNet] setDoNotTouch 1
 utl::info FLW 950 "[llength $core_reset] core reset cells, [llength $control_reset] control reset cells and the ready gates placed at their pins"
