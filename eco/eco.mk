@@ -120,6 +120,8 @@ $(eval $(call ECO_STAGE,repair,route))
 $(eval $(call ECO_STAGE,final,repair))
 $(eval $(call ECO_STAGE,abstract,final))
 $(eval $(call ECO_STAGE,equiv,final))
+# The frozen top over the changed lane's views (releases 1.0 and 1.1, whose
+# commits build them as released); releases 1.3 and 2.3 lay their tops out anew
 $(eval $(call ECO_STAGE,top,abstract))
 $(eval $(call ECO_STAGE,top_abstract,top))
 

@@ -3,8 +3,14 @@
 # change with new cells on release 1.1's routed top. Its RTL is release 1.1's
 # (rtl/ with the parity change) with the change of the register file, the
 # status unit and the top's wiring that release 2.2 made: the two lines' files
-# agree there, so the patch is the grade's own text. rtl/ and every earlier
-# folder stay as they are, so that releases 1.1, 2.1 and 2.2 build as released.
+# agree there, so the patch is the grade's own text. Release 1.3 keeps this
+# RTL, its synthesis and its benches.
+#
+# The layout stages below (make r12) and their record build release 1.2 as
+# released at commit e1b3091. Since the synthesis script lost its reset false
+# path, the frozen top that they start from is laid out from another netlist,
+# so they are outside make signoff and CI; release 1.3 lays its top out anew
+# (flow/releases.mk).
 R12         ?= $(ECO_BUILD)/r12
 R12_RTL     := $(R12)/rtl
 R12_PATCHES := $(ECO_PATCH) grade/rtl_eco22.patch

@@ -11,7 +11,7 @@ release_views = $(foreach block,sce_lane sce_mac,$(foreach corner,slow typical f
 # $(1) release target, $(2) layout folder, $(3) lane folder, $(4) array
 # folder, $(5) the flow's settings for the top
 define RELEASE_TOP
-.PHONY: $(1)-partitions $(1)-layout
+.PHONY: $(1)-partitions $(1)-layout $(1)-image
 $(1)-partitions:
 	@for block in sce_lane sce_mac; do \
 	  source=$$$$( [ $$$$block = sce_lane ] && echo $(3) || echo $(4) ); \
@@ -23,6 +23,10 @@ $(1)-layout: $(1)-partitions
 	$(MAKE) --no-print-directory $(5) LAYOUT_BUILD=$(2) LAYOUT_LEVELS=sce_top LAYOUT_SYNTH_INPUTS_sce_top="$(call release_views,$(2))" \
 	  sce_top-final sce_top-abstract
 	python3 scripts/liberty_note.py --note '$(PIN_DELIVERY)' $(foreach corner,slow typical fast,$(2)/sce_top/abstract/sce_top_$(corner).lib)
+
+$(1)-image:
+	$(MAKE) --no-print-directory $(5) LAYOUT_BUILD=$(2) LAYOUT_LEVELS=sce_top LAYOUT_SYNTH_INPUTS_sce_top="$(call release_views,$(2))" \
+	  sce_top-route-image
 endef
 
 # The chip's clock delivery, for the library comment of the top's views

@@ -16,6 +16,12 @@ include grade/eco22_bench.mk
 include grade/eco22_trace.mk
 
 # THE CHANGE IN METAL
+# These stages build release 2.2 as released at commit 485fafe. Since the
+# synthesis script lost its reset false path, release 2.1's top that they start
+# from is laid out from another netlist, so they are outside make signoff-1250
+# and CI; release 2.3 lays its top out anew (flow/releases.mk). Release 2.3
+# keeps release 2.2's RTL, synthesis and benches above and below.
+#
 # In a layout folder of its own: release 2.1's final top as the start, with
 # copies of the partitions' views that the top's settings name, then the
 # change, the final report, the GDS and the top's views. A stage reruns only
