@@ -966,3 +966,36 @@ Verification
   ``grade/eco22_tb.patch``), read by both lines, so an edit of either changes both
   releases. Release 2.2 is released, so neither file may change; ``scripts/compare_builds.sh``
   at a release commit compares both lines' changed tops with their release builds.
+
+Releases 1.3 and 2.3: both tops laid out anew
+---------------------------------------------
+
+Three faults sent both lines' tops through the flow again rather than through another
+ECO. The probe engine's latency assertions and the crossbar's one-cycle hop fired after a
+core reset of one or two cycles. The synthesis script still held a setup false path on
+the reset nets whose reason had gone, and without it every top's netlist changes. And no
+delivery of the two clock pins met both ports' budgets and the crossings as signed off,
+because the ``axi_clk`` tree reached its registers about 200 ps before ``clk``'s.
+
+- RTL: each probe check also asks for the core out of reset at the earlier edges that it
+  samples, and the crossbar's hop at the edge that its attempt starts at. The design is
+  unchanged, and so are the lanes' and arrays' netlists. The revision 1.1 RTL of both
+  lines (``make r12-rtl`` and ``grade-r22-rtl``) takes the mend from ``rtl/``.
+- Clock delivery: both pins early by the mean arrival at the ``clk`` registers, with
+  their rising edges in phase within 20 ps. The tree step puts delay stages in front of
+  the ``axi_clk`` root until the two means agree, and the SDCs carry the 20 ps as
+  uncertainty between the clocks (budgets, Clock insertion). The integration notes give
+  each line's insertions, and the Liberty views say the delivery in their library
+  comment.
+- Layout: ``flow/releases.mk`` builds each line's top in a folder of its own over copies
+  of the partitions that the line ships (release 1.1's lane for the 1,125 MHz line), with
+  the frozen flow's stages and settings. The earlier tops' ECO and metal stages stay in
+  ``eco/`` and ``grade/`` and build their releases at those releases' commits.
+- Verification: ``make bench-reset`` and ``bench-reset-1250`` run a core reset of one and
+  of two cycles in a compute in the simulator, which checks the assertions. ``make
+  check-delivery-r13`` and ``check-delivery-r23`` time each top from its sign-off run under
+  the stated delivery at SS, TT and FF in both modes. The sign-off configurations
+  ``sce_top_r13`` and ``sce_top_1250_r23`` take the revision 1.1 RTL's synthesis as the
+  reference of their equivalence check and have no frozen table, since nothing of the
+  earlier tops is kept but the outline, pins, macro places and supply straps, which the
+  frozen flow's own settings fix.

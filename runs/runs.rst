@@ -561,3 +561,168 @@ something are beside this file.
      - 0 (deck)
      - unchanged
      - ``release-1.2.rst``
+   * - short-reset-before
+     - 93f6356 (RTL)
+     - RTL, both lines
+     - simulator: short_reset_1 and short_reset_2 FAIL on release 1.2's RTL (22 and 14 failed assertions) and on release 2.2's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``short-reset.rst``
+   * - short-reset-after
+     - dc5691c
+     - RTL, both lines
+     - simulator: both runs pass on release 1.2's and release 2.2's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``short-reset.rst``
+   * - gap-1.2
+     - 93f6356
+     - sce_top_eco2
+     - sign-off --only slack, then the delivery check with the SDC of 93f6356: pins in phase, AXI outputs miss hold; own insertion, crossings miss setup
+     - -107.2 (AXI output hold, SS), -75.3 (axi_clk to clk setup)
+     - -
+     - -
+     - -
+     - -
+     - unchanged
+     - ``clock-delivery.rst``
+   * - gap-2.2
+     - 93f6356
+     - sce_top_1250_eco
+     - as gap-1.2
+     - -85.9 (AXI output hold, SS), -72.4 (axi_clk to clk setup)
+     - -
+     - -
+     - -
+     - -
+     - unchanged
+     - ``clock-delivery.rst``
+   * - r13-first
+     - be393b2
+     - sce_top_r13
+     - final; sign-off --only slack,clocks,electrical PASS
+     - +70.2
+     - 0
+     - +7.4
+     - 0
+     - -
+     - 68.0%
+     - ``clock-delivery.rst``
+   * - r23-first
+     - 1cd70df and the tree step of be393b2 at scale 1.065
+     - sce_top_1250_r23
+     - final; sign-off slack FAIL: hold at FF and TT, st_ready to u_drain.ready_seen
+     - +10.5
+     - 0
+     - -3.6
+     - 0
+     - -
+     - 68.1%
+     - ``clock-delivery.rst``
+   * - r23-second
+     - as r23-first, routed hold margin 25 ps
+     - sce_top_1250_r23
+     - final; the flow's report: 101 setup ends fail, 3,154 more buffers; not signed off
+     - -60.7 (flow)
+     - -3,193 (flow)
+     - +27.3 (flow)
+     - 0
+     - -
+     - 68.3%
+     - ``clock-delivery.rst``
+   * - r23-third
+     - as r23-first, input paths 25 ps where setup keeps 60 ps
+     - sce_top_1250_r23
+     - final; sign-off --only slack,clocks,electrical PASS
+     - +10.5
+     - 0
+     - +0.4
+     - 0
+     - -
+     - 68.1%
+     - ``clock-delivery.rst``
+   * - r23-fourth
+     - as r23-third, setup keeps 40 ps
+     - sce_top_1250_r23
+     - final; sign-off --only slack,clocks,electrical PASS; axi_clk 22 ps late
+     - +10.5
+     - 0
+     - +3.4
+     - 0
+     - -
+     - 68.1%
+     - ``clock-delivery.rst``
+   * - r23-fifth
+     - be393b2
+     - sce_top_1250_r23
+     - final; sign-off --only slack,clocks,electrical PASS, delivery check PASS
+     - +11.4
+     - 0
+     - +2.5
+     - 0
+     - -
+     - 68.1%
+     - ``clock-delivery.rst``
+   * - mac-1.3
+     - dc5691c
+     - sce_mac
+     - whole sign-off PASS, 29 checks
+     - +34.8
+     - 0
+     - +8.1
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``clock-delivery.rst``
+   * - lane-1.3
+     - dc5691c
+     - sce_lane
+     - whole sign-off PASS, 29 checks
+     - +22.8
+     - 0
+     - +8.4
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``clock-delivery.rst``
+   * - mac-2.3
+     - dc5691c
+     - sce_mac_1250
+     - whole sign-off PASS, 29 checks
+     - +26.8
+     - 0
+     - +6.9
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``clock-delivery.rst``
+   * - lane-2.3
+     - dc5691c
+     - sce_lane_1250
+     - whole sign-off PASS, 29 checks
+     - +24.3
+     - 0
+     - +5.9
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``clock-delivery.rst``
+   * - lane-eco-1.3
+     - dc5691c
+     - sce_lane_eco
+     - whole sign-off PASS, 30 checks
+     - +17.3
+     - 0
+     - +8.7
+     - 0
+     - 0 (deck)
+     - unchanged
+     - ``clock-delivery.rst``
