@@ -134,3 +134,17 @@ sce_top_eco2,setup_slack_ns,0.016162
 sce_top_eco2,synth_cells,11204
 sce_top_eco2,timed_endpoints,16317
 sce_top_eco2,wire_length_um,411643
+sce_top_r13,bench_cycles_per_voxel,20.66
+sce_top_r13,cell_area_um2,2416.62
+sce_top_r13,core_area_um2,22078.6
+sce_top_r13,die_area_um2,92250.9
+sce_top_r13,excepted_endpoints,614
+sce_top_r13,exceptions,8
+sce_top_r13,hold_slack_ns,0.007378
+sce_top_r13,max_delays_ns,5.444
+sce_top_r13,period_ns,0.889
+sce_top_r13,power_mw,148.781
+sce_top_r13,setup_slack_ns,0.07021
+sce_top_r13,synth_cells,11218
+sce_top_r13,timed_endpoints,16262
+sce_top_r13,wire_length_um,394158
