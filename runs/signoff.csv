@@ -106,6 +106,20 @@ sce_top_1250_eco,setup_slack_ns,0.011215
 sce_top_1250_eco,synth_cells,11137
 sce_top_1250_eco,timed_endpoints,16304
 sce_top_1250_eco,wire_length_um,382594
+sce_top_1250_r23,bench_cycles_per_voxel,20.66
+sce_top_1250_r23,cell_area_um2,2463.96
+sce_top_1250_r23,core_area_um2,22078.6
+sce_top_1250_r23,die_area_um2,92250.9
+sce_top_1250_r23,excepted_endpoints,614
+sce_top_1250_r23,exceptions,8
+sce_top_1250_r23,hold_slack_ns,0.002525
+sce_top_1250_r23,max_delays_ns,5.4
+sce_top_1250_r23,period_ns,0.8
+sce_top_1250_r23,power_mw,136.639
+sce_top_1250_r23,setup_slack_ns,0.011386
+sce_top_1250_r23,synth_cells,11294
+sce_top_1250_r23,timed_endpoints,16310
+sce_top_1250_r23,wire_length_um,383632
 sce_top_eco,bench_cycles_per_voxel,20.66
 sce_top_eco,cell_area_um2,2483.85
 sce_top_eco,core_area_um2,22078.6
