@@ -140,9 +140,12 @@ Second round
      - The port budgets count from the mean clock arrival at the engine's registers,
        as sign-off measures them, so the insertion delay is not inside the 311 ps.
        The chip's tree must still be balanced to the engine's insertion delay, whose
-       limit is set in the budgets document.
+       limit is set in the budgets document. Both clock pins count from one insertion,
+       so the ``axi_clk`` tree is balanced with ``clk``'s (releases 1.3 and 2.3).
      - Sign-off port budgets at both corners; the project's skew and insertion-delay
-       check at the port registers.
+       check at the port registers; ``make check-delivery-r13`` and
+       ``check-delivery-r23``, which time both ports and every crossing with the pins
+       delivered as the integration notes state.
 
 The 1,250 MHz grade
 -------------------
