@@ -726,3 +726,47 @@ something are beside this file.
      - 0 (deck)
      - unchanged
      - ``clock-delivery.rst``
+   * - r13-record
+     - e6a55a9
+     - sce_top_r13
+     - whole sign-off --record: SIGNOFF PASS, 29 checks; engine 148.78 mW
+     - +70.2
+     - 0
+     - +7.4
+     - 0
+     - 0 (deck)
+     - 68.0%
+     - ``clock-delivery.rst``
+   * - r23-record
+     - 187b3ee
+     - sce_top_1250_r23
+     - whole sign-off --record: SIGNOFF PASS, 29 checks, power goal met; engine 136.64 mW
+     - +11.4
+     - 0
+     - +2.5
+     - 0
+     - 0 (deck)
+     - 68.1%
+     - ``clock-delivery.rst``
+   * - checks-1.3
+     - bdec1cf
+     - release 1.3
+     - each check of make checks-r13, one by one: 16 of 16 pass; flat setup +17.3, hold +3.6 ps; IR 1.74% VDD, 1.66% VSS
+     - +17.3 (flat)
+     - 0
+     - +3.6 (flat)
+     - -
+     - -
+     - -
+     - ``clock-delivery.rst``
+   * - checks-2.3
+     - bdec1cf
+     - release 2.3
+     - each check of make checks-r23, one by one: 16 of 16 pass; flat setup +6.9, hold +6.9 ps; IR 1.82% VDD, 1.56% VSS
+     - +6.9 (flat)
+     - 0
+     - +6.9 (flat)
+     - -
+     - -
+     - -
+     - ``clock-delivery.rst``
