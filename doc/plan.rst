@@ -960,8 +960,8 @@ Verification
   changed RTL as the reference of its equivalence check, runs the patched bench, and
   holds the layout to release 1.1's final top by its frozen check, with the ports, pins,
   pin order, outline, placement and clock tree kept and the 26 new clock sinks excepted
-  by name with the reason. ``make signoff`` runs it after release 1.1's configurations
-  and then ``make checks-r12``.
+  by name with the reason. At release 1.2's commit ``make signoff`` ran it after release
+  1.1's configurations and then ``make checks-r12``; release 1.3 replaces it.
 - The RTL and bench patches are release 2.2's own files (``grade/rtl_eco22.patch`` and
   ``grade/eco22_tb.patch``), read by both lines, so an edit of either changes both
   releases. Release 2.2 is released, so neither file may change; ``scripts/compare_builds.sh``
