@@ -1,6 +1,6 @@
 #!/bin/bash
 # Compares the results of a line in two build folders (the 1,125 MHz line with its
-# changes, or the grade's folder with release 2.2): the netlists, DEFs,
+# changes, or the grade's folder): the netlists, DEFs,
 # parasitics, abstracts and chain lists byte for byte, the GDS files with their dates
 # zeroed. Usage: scripts/compare_builds.sh BUILD REFERENCE_BUILD
 set -u
@@ -13,7 +13,8 @@ reference=$2
 same=0
 differ=0
 
-for level in sce_lane sce_mac sce_top eco/sce_lane eco/scan/sce_lane eco/scan/sce_top eco/r12/layout/sce_top r22/layout/sce_top; do
+for level in sce_lane sce_mac sce_top eco/sce_lane eco/scan/sce_lane eco/scan/sce_top eco/r12/layout/sce_top r22/layout/sce_top \
+    eco/r13/layout/sce_top r23/layout/sce_top; do
   for file in 6_final.v 6_final.def 6_final.spef reports/scan_chains.txt abstract/*.lef abstract/*.lib; do
     for path in $reference/$level/$file; do
       [ -f "$path" ] || continue
