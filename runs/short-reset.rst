@@ -42,7 +42,10 @@ at ``lane_probe.sv:684`` before the mend and missed the crossbar's hop, so the r
 in the simulator.
 
 Synthesis ignores assertions: the netlists of every lane and array, frozen, parity change
-and both lines, are byte for byte as before the mend.
+and both lines, are byte for byte as before the mend, and so are both lines' revision 1.1
+tops synthesized with and without the crossbar's mend (the script and SDC of commit
+``be393b2``, ``make r12-synth`` and ``grade-r22-synth`` against copies of their RTL with
+the mend reversed).
 
 The reset false path of the synthesis script
 --------------------------------------------
