@@ -113,7 +113,7 @@ GRADE_PIN_REFERENCE_sce_top   = $(R13_LAYOUT)/sce_top/6_final.def
 GRADE_RELEASE_TOP             = $(GRADE_R23_LAYOUT)/sce_top
 
 .PHONY: check-pins-1250
-check-pins-1250:
+check-pins-1250: eco-scan-lane r13
 	@mkdir -p $(GRADE_CHECKS)
 	@sed '0,/^\( *RECT \)\([0-9.]*\)/s//\1999.0/' $(GRADE_PIN_REFERENCE_sce_lane) > $(GRADE_CHECKS)/moved_pin.lef
 	@if python3 scripts/compare_pins.py --macro sce_lane --lef $(GRADE_PIN_REFERENCE_sce_lane) \
