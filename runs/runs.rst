@@ -770,3 +770,25 @@ something are beside this file.
      - -
      - -
      - ``clock-delivery.rst``
+   * - release-1.3
+     - bdec1cf
+     - release 1.3, four configurations
+     - make signoff --release from a clean clone, 8 threads: SIGNOFF PASS at sce_lane, sce_mac, sce_lane_eco and sce_top_r13; checks-r13 16 of 16; exit 0
+     - +70.2
+     - 0
+     - +7.4
+     - 0
+     - 0 (deck)
+     - 68.0%
+     - ``release-1.3.rst``
+   * - release-2.3
+     - c8b2164
+     - release 2.3, three configurations
+     - make signoff-1250 --release from a clean clone, 8 threads: SIGNOFF PASS at sce_lane_1250, sce_mac_1250 and sce_top_1250_r23; checks-r23 15 of 16, check-pins-1250 failed on a missing input
+     - +11.4
+     - 0
+     - +2.5
+     - 0
+     - 0 (deck)
+     - 68.1%
+     - ``release-1.3.rst``
