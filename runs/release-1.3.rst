@@ -82,8 +82,9 @@ them scan, reset, layout targets, IR (1.82% VDD, 1.56% VSS), flat timing (setup 
 hold +6.9 ps), the clock delivery at SS, TT and FF in both modes, the short reset runs,
 the traces, the power change's equivalence, the test enable and release 2.2's bench runs
 and the chain table. Commit ``16bbd63`` makes the pin check build what it compares with,
-and the check was started again in the same clone at that commit (run
-``release-2.3-pins``); its result is in the runs table. The clone's grade build equals
+and the check run again in the same clone at that commit (run ``release-2.3-pins``)
+built what it needs and passed: every pin of the lane (591), the array (238) and the top
+(325) equal to the 1,125 MHz line's, and its self-test failed on a moved pin. The clone's grade build equals
 the working build (``scripts/compare_builds.sh``: 27 files equal, 0 differ).
 
 What was not run or stays open

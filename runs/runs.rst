@@ -792,3 +792,14 @@ something are beside this file.
      - 0 (deck)
      - 68.1%
      - ``release-1.3.rst``
+   * - release-2.3-pins
+     - 16bbd63
+     - release 2.3
+     - make check-pins-1250 in the release run's clone, after the mend: builds the 1,125 MHz lane and release 1.3's top, then PASS (lane 591 pins, array 238, top 325, 0 differences; self-test fails on a moved pin)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.3.rst``
