@@ -59,26 +59,23 @@ the scratchpad side may decide its next beat from them in the same cycle.
 Scan chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain belongs to one
 level and one clock:
 
-========= ====================== ========= ====================
-Chains    Level                  Clock     Flops
-========= ====================== ========= ====================
-0, 1      ``u_lane0``            clk       2,578 and 2,583
-2, 3      ``u_lane1``            clk       2,578 and 2,583
-4, 5      ``u_mac``              clk       2,555 and 2,554
-6, 7      ``u_lane2``            clk       2,578 and 2,583
-8, 9      ``u_lane3``            clk       2,578 and 2,583
-10        ``sce_top`` own logic  clk       3,234 (3,256 in release 1.2)
-11        ``sce_top`` own logic  axi_clk   67 (71 in release 1.2)
-========= ====================== ========= ====================
+========= ====================== =========
+Chains    Level                  Clock
+========= ====================== =========
+0, 1      ``u_lane0``            clk
+2, 3      ``u_lane1``            clk
+4, 5      ``u_mac``              clk
+6, 7      ``u_lane2``            clk
+8, 9      ``u_lane3``            clk
+10        ``sce_top`` own logic  clk
+11        ``sce_top`` own logic  axi_clk
+========= ====================== =========
 
-The lengths are those of release 1.1, whose lanes carry the parity change with its
-six registers on each lane's second chain. Release 1.2 keeps every chain of release
-1.1 but the top's own two: chain 10 gains the change's ``clk`` register (the status
-unit's clear record) and the spare groups' 21 ``clk`` flops, and chain 11 the change's
-two ``axi_clk`` registers (CTRL bit 3 and its write data) and the register file's two
-spare flops. Every stage inverts, since the scan flops have only
-QN, so a chain of an even length arrives true at its port and one of an odd length
-inverted. The frozen lane's second chain holds 2,577 flops.
+Every stage inverts, since the scan flops have only QN, so a chain of an even length
+arrives true at its port and one of an odd length inverted. The chains take each
+release's spare flops, so their lengths differ between releases. The lengths and
+polarities of releases 1.3 and 2.3 are in *Bojnurd-SCE integration notes* (section
+Resets and test for release 1.3, section The 1,250 MHz grade for release 2.3).
 
 Keys and coordinates
 --------------------
@@ -217,11 +214,11 @@ writes. Every access gets an OKAY response.
 ========= ======== ====== ======== ===========================================================
 Address   Name     Bits   Access   Function
 ========= ======== ====== ======== ===========================================================
-0x00      ID       31:0   RO       engine code and revision, 0x5CE0_0100 (0x5CE0_0101 in 1.2 and 2.2)
+0x00      ID       31:0   RO       engine code and revision, 0x5CE0_0100 (0x5CE0_0101 in 1.2, 1.3, 2.2 and 2.3)
 0x04      CTRL     0      RW       ENABLE: the load channel reads new block headers
 \                  1      RW       IRQ_DONE: ``irq`` follows STATUS.DONE
 \                  2      RW       IRQ_ERROR: ``irq`` follows the four error bits
-\                  3      RW       PARITY_STOP: the load channel stops while PARITY is set (1.2, 2.2)
+\                  3      RW       PARITY_STOP: the load channel stops while PARITY is set (1.2, 1.3, 2.2, 2.3)
 0x08      STATUS   0      RO       BUSY: a block is being read, or a tile is being computed or sent,
                                    from the edge at which a block starts to the edge at which its
                                    tile's DONE is set, or the second edge after a weights block's
@@ -238,11 +235,11 @@ Address   Name     Bits   Access   Function
 ID holds the engine code 0x5CE0 in bits 31:16 and the revision of the register map in
 bits 15:0, major in 15:8 and minor in 7:0. Revision 1.0 (0x5CE0_0100) is that of
 releases 1.0 and 1.1 of the 1,125 MHz line and releases 2.0 and 2.1 of the 1,250 MHz
-grade. Revision 1.1 (0x5CE0_0101) is that of release 1.2 of the 1,125 MHz line and
-release 2.2 of the grade, the only releases with PARITY_STOP and the clear rule below;
-the two lines behave the same at every register and pin in it. In revision 1.0 CTRL
-bit 3 reads 0 and ignores writes. The revision counts changes of the register map, not
-releases, so one driver serves both lines by ID's revision.
+grade. Revision 1.1 (0x5CE0_0101) is that of releases 1.2 and 1.3 of the 1,125 MHz
+line and releases 2.2 and 2.3 of the grade, the only releases with PARITY_STOP and the
+clear rule below; the two lines behave the same at every register and pin in it. In
+revision 1.0 CTRL bit 3 reads 0 and ignores writes. The revision counts changes of the
+register map, not releases, so one driver serves both lines by ID's revision.
 
 CTRL is written with byte lane 0 (``s_axi_wstrb[0]``), and STATUS bits 15:8 are
 cleared by writing 1 with byte lane 1. ``irq`` is high while (IRQ_DONE and DONE) or
@@ -320,8 +317,8 @@ waits inside, and the next header moves only once that block has started. It wai
 the stop, does not set BUSY, and its block starts once the load channel is enabled
 again, so its data beats do not move before that. A block waits from the cycle that
 begins one edge after its header moves, one edge after the end beat that it waits for,
-and, for a weights block behind a tile's voxels, five edges after the tile's last voxel
-moves. If the enable is 1 in a ``clk`` cycle in which a block waits, beginning at edge e,
+and, for a weights block behind an accepted tile's voxels, five edges after the tile's
+last voxel moves. If the enable is 1 in a ``clk`` cycle in which a block waits, beginning at edge e,
 a waiting block starts at edge e+1 and its first data beat can
 move at edge e+3, so a stop that ends for a single cycle, when a PARITY clear meets a
 new PARITY event at its second edge, still starts the block. A block that has started
@@ -381,12 +378,12 @@ The 1,250 MHz grade
 
 The grade has the same ports, streams, registers and resets, and every pin behaves the
 same cycle for cycle in functional use, with ``clk`` at 800 ps and ``axi_clk`` at
-1,600 ps. Release 2.2 differs from release 2.1 in functional use only in ID, CTRL bit 3
-and the clear rule, as given under Registers, and so does release 1.2 from release 1.1:
-releases 1.2 and 2.2 are the two lines at revision 1.1. In test the lines differ, since
-the chains take each release's spare flops: the grade's chain lengths are in the
-integration notes, and release 1.2's in the table of scan chains above. Inside the
-top, ``st_ready`` drives one gate, which enables the store register's clock and its
+1,600 ps. Releases 2.2 and 2.3 differ from release 2.1 in functional use only in ID,
+CTRL bit 3 and the clear rule, as given under Registers, and so do releases 1.2 and 1.3
+from release 1.1: releases 1.2, 1.3, 2.2 and 2.3 are the releases at revision 1.1. In
+test the lines differ, since the chains take each release's spare flops: the chain
+lengths of releases 1.3 and 2.3 are in the integration notes, as given under Ports.
+Inside the top, ``st_ready`` drives one gate, which enables the store register's clock and its
 other uses, and the handshake registers stand beside their pins. A pin trace of all
 13 runs of the locked testbench on the grade's RTL equals the 1,125 MHz RTL's with the
 parity change (``make check-trace-1250``, run ``grade-1250``). The port timing at 800 ps is in *Bojnurd-SCE budgets* (section The
