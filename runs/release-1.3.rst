@@ -6,7 +6,9 @@ SIGNOFF_THREADS=8`` (``make signoff-1250`` for the grade) from a clean clone wit
 ``build/`` empty, one after the other on the same machine: run ``release-1.3`` from
 commit ``bdec1cf`` and run ``release-2.3`` from commit ``c8b2164``. The two commits
 differ in documents, records and the build comparison script only. Run ``release-1.3``
-ended with exit 0.
+ended with exit 0. Run ``release-2.3`` failed one check for want of its inputs, and
+release 2.3's release run was made again as a whole, run ``release-2.3-whole`` from
+commit ``de26c92``, which ended with exit 0.
 
 Release 1.3
 -----------
@@ -87,11 +89,39 @@ built what it needs and passed: every pin of the lane (591), the array (238) and
 (325) equal to the 1,125 MHz line's, and its self-test failed on a moved pin. The clone's grade build equals
 the working build (``scripts/compare_builds.sh``: 27 files equal, 0 differ).
 
+Run ``release-2.3-whole``, from a clean clone of commit ``de26c92`` with ``build/``
+empty, ``make signoff-1250 SIGNOFF_FLAGS=--release SIGNOFF_THREADS=8``, 10:41 to 12:36
+UTC on 2026-12-25, exit 0. The commits after ``16bbd63`` change documents and records
+only.
+
+.. code-block:: text
+
+   SIGNOFF PASS sce_lane_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sce_mac_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sce_top_1250_r23: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS ir VDD: 1.82% (top 1.18 + sce_lane_1250 0.64), at most 2.5%
+   PASS ir VSS: 1.56% (top 0.94 + sce_lane_1250 0.62), at most 2.5%
+   PASS flat SS func: setup WNS 0.0 TNS 0.0 ps, hold WNS 0.0 TNS 0.0 ps (worst slack 6.9 and 15.6 ps; ...)
+   PASS flat FF func: setup WNS 0.0 TNS 0.0 ps, hold WNS 0.0 TNS 0.0 ps (worst slack 86.1 and 6.9 ps; ...)
+   PASS pins sce_lane: 591 pins, size 70.848 x 166.59 um, 0 differences from the reference
+   PASS pins sce_mac: 238 pins, size 78.192 x 155.25 um, 0 differences from the reference
+   PASS pins top: 325 pins, 5 partitions, 0 differences from the reference
+   PASS chain_table r23: 12 of 12 chains as the scan check gives them
+   release 2.3: 16 passed, 0 failed
+
+Every ``record`` check passed against the recorded runs; the top's worst slacks in its
+report equal run ``r23-record``'s (setup +11.4 ps at SS, hold +2.5 ps at FF). The
+pin check built the 1,125 MHz line's lane and release 1.3's top that it compares with.
+The clone's builds equal the working build (``scripts/compare_builds.sh`` with the
+clone's build as the reference, since the working build also holds earlier releases'
+layouts: 27 files equal, 0 differ in the grade's folder; 40 equal, 0 differ in the
+1,125 MHz line's, release 1.3's top among them). ``signoff lock`` in the working checkout
+at the same commit gave LOCK PASS, 0 of 55 locked files changed. Release 2.3 is signed
+off.
+
 What was not run or stays open
 ------------------------------
 
-- Release 2.3's release run did not pass as a whole: the pin check failed for want of
-  its inputs. The release run must be made again from a commit that has the fix.
 - The stated insertions stand in two places, the delivery check's settings and the
   integration notes, and move by a few ps with any new layout of a top.
 - The delay stages' count rests on a scale per line between the flow's estimate and

@@ -803,3 +803,14 @@ something are beside this file.
      - -
      - -
      - ``release-1.3.rst``
+   * - release-2.3-whole
+     - de26c92
+     - release 2.3, three configurations
+     - make signoff-1250 --release from a clean clone, 8 threads: SIGNOFF PASS at sce_lane_1250, sce_mac_1250 and sce_top_1250_r23; checks-r23 16 of 16; exit 0
+     - +11.4
+     - 0
+     - +2.5
+     - 0
+     - 0 (deck)
+     - 68.1%
+     - ``release-1.3.rst``
