@@ -404,7 +404,8 @@ Top
   tile of N = 0 runs all three phases and ends with a count of 0. A rejected tile gets
   no ``cfg_run``.
 - A weights header waits while a tile's voxels are loading, until its ``cfg_run``, so
-  the array's write port is empty at ``cfg_run``. ``cfg_run`` is sent once the lanes'
+  the array's write port is empty at ``cfg_run``; behind a rejected tile, which gets no
+  ``cfg_run``, it waits until the tile's voxels have been read. ``cfg_run`` is sent once the lanes'
   and the array's write ports are empty.
 - Split keys are set to ABOVE at each tile header. One register drives the write port
   of all four lanes, with a separate ``wr_valid`` for each.
